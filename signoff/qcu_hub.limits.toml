@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 36000                  # twice the estimate of 18,000 cells for one hub
+
+[limits]
+ir_drop_pct = 0.5              # the partition's share of the 3% per rail; the top keeps 2.5%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
