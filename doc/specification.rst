@@ -338,21 +338,21 @@ word is bit 0 of the lowest bank.
    * - bits
      - field
      - meaning
-   * - 1:0
-     - ``pixel``
-     - pixel of the quad that the lane shades
-   * - 5:2
-     - ``samples``
-     - the pixel's four coverage bits
-   * - 6
-     - ``helper``
-     - the pixel is not covered
-   * - 7
-     - ``sample_rate``
-     - the quad's sample-rate flag, in the spare bit
-   * - 11:8
+   * - 3:0
      - ``quad``
      - index of the lane's quad in the warp, 0 to ``WINDOW_DEPTH`` - 1
+   * - 5:4
+     - ``pixel``
+     - pixel of the quad that the lane shades
+   * - 9:6
+     - ``samples``
+     - the pixel's four coverage bits
+   * - 10
+     - ``helper``
+     - the pixel is not covered
+   * - 11
+     - ``sample_rate``
+     - the quad's sample-rate flag, in the spare bit
 
 .. list-table:: Quad table, quad q at bits 15q+23 to 15q+9
    :header-rows: 1

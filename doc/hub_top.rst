@@ -1,0 +1,368 @@
+Hub and top microarchitecture
+=============================
+
+The hub (``qcu_hub``) takes the rasterizer stream from the top, keeps the
+primitive table, and steers each covered quad to the slice of its tile
+quadrant with a reorder slot attached. The top (``qcu_top``) holds the
+rasterizer skid buffer, the four merge buffers, the reorder buffer, the output
+stage toward the blender, the APB registers and the reset synchronizers. The
+ports, field layouts and register map are defined in the Interface chapter.
+This chapter describes how the two levels are built.
+
+In the tables below, edge 0 is the rising edge of ``clk`` at which the named
+event happens, and later edges are counted from it.
+
+Module hierarchy
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - ``u_reset``
+     - ``qcu_top_reset``
+     - core and APB reset synchronizers, the test-mode bypass, the reset registers
+   * - ``u_rast``
+     - ``qcu_top_rast``
+     - two-entry skid buffer on ``rast_``, hub credit counter, send register
+   * - ``u_hub``
+     - ``qcu_hub``
+     - ``u_input`` (``qcu_hub_input``) and ``u_steer`` (``qcu_hub_steer``) with one ``qcu_hub_slice_queue`` per slice
+   * - ``u_slice0`` to ``u_slice3``
+     - ``qcu_slice``
+     - the slice partitions
+   * - ``u_merge``
+     - ``qcu_top_merge``
+     - four ``qcu_top_merge_buffer`` instances and the round-robin arbiter
+   * - ``u_rob``
+     - ``qcu_top_rob``
+     - slot valid bits, five ``qcu_rf_128x64`` banks, the in-order read
+   * - ``u_output``
+     - ``qcu_top_output``
+     - three-entry output stage driving ``blend_``
+   * - ``u_apb``
+     - ``qcu_top_apb``
+     - APB-domain registers and the request side of the crossing
+   * - ``u_regs``
+     - ``qcu_top_regs``
+     - core-domain registers, counters and sticky error bits
+
+Hub
+---
+
+Input stage
+~~~~~~~~~~~
+
+The top sends one rasterizer word a cycle on ``HUB_INPUT_DEPTH`` credits. Each
+word is written straight from the port into the next entry of the four-entry
+input FIFO. The head of the FIFO is popped when it is a primitive record, a
+quad with no covered sample, or a covered quad for which a reorder credit and
+an entry of its slice queue are both free. Otherwise the head waits and every
+word behind it waits too, which keeps the stream in order. Each pop returns a
+``rast_credit`` pulse.
+
+The primitive table is one ``qcu_sram_256x64``. An entry holds the shader
+program in bits 15:0 and the derivative flag in bit 16, and the other bits are
+written as zero. A record pops into a table write and a covered quad into a
+table read. Both are issued from the same enable, write and address registers,
+one access a cycle in stream order, so a quad reads the last record with its
+tag that came before it. A quad with no covered sample does not access the
+table. It is counted on ``stat_drop`` and gets no slot.
+
+.. list-table:: Quad pipeline of the hub
+   :header-rows: 1
+
+   * - edge
+     - registers loaded
+   * - 0
+     - input FIFO entry
+   * - 1
+     - pop: table enable and address, quad stage 1 with its reorder slot and slice, ``rast_credit``, ``stat_quad``, ``stat_drop``
+   * - 2
+     - table read at the macro, quad stage 2
+   * - 3
+     - table data and quad stage 3 (the 57-bit slice quad is complete)
+   * - 4
+     - slice queue entry
+   * - 5
+     - ``sliceN_valid`` and ``sliceN_quad``
+
+A record popped at edge 1 is written into the table at edge 2.
+
+Steering
+~~~~~~~~
+
+The slice index is ``{qy[3], qx[3]}``. Reorder slots are handed out in order 0
+to 127 at the pop, to covered quads only. The hub starts with ``ROB_SLOTS``
+reorder credits and regains one for each ``rob_retire`` pulse, which is
+registered at the port and counted in the next cycle.
+
+Each slice has its own four-entry queue. An entry is reserved at the pop, so
+the pipeline behind the table needs no backpressure. The reservation is
+released at the edge that moves the entry into the output register, and that
+edge can reserve the entry again. A reservation therefore lives four edges
+(edge 1 to edge 5 above), and four entries carry one quad a cycle into a
+single slice. A queue sends while it holds a slice credit. The counter starts
+at ``QUEUE_DEPTH``, and a ``sliceN_credit`` pulse is registered at the port and
+can be spent in the cycle after it is registered. A slice that runs out of
+credits stops only its own queue, and the stream stops only when the quad at
+the FIFO head finds its queue reserved to the full depth.
+
+Top
+---
+
+Rasterizer input
+~~~~~~~~~~~~~~~~
+
+``rast_data`` and ``rast_kind`` are written straight into one of two skid
+entries, whose clock gate enable is ``rast_valid`` AND the registered
+``rast_ready`` AND the entry's write select. ``rast_ready`` is computed as if a
+word arrived in every cycle in which it is high, so it never depends on
+``rast_valid``. It stays high while at most one entry would be held after the
+edge, which is the case in steady flow (one word written and one sent each
+cycle). The head entry moves into the send register toward the hub when a hub
+credit is held. A transfer on ``rast_`` at edge 0 reaches the hub FIFO at
+edge 2.
+
+Merge and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice writes its ``out_`` port straight into a four-entry merge buffer.
+The arbiter grants one non-empty buffer a cycle, starting after the last
+buffer granted, moves its head into the merge register and sends that slice
+an ``out_credit`` pulse. The merge register is checked against the slot valid
+bits. A quad whose slot is free is written into the five banks (the 280-bit
+quad in bits 279:0 of the 320-bit entry, the rest zero) and sets the valid
+bit. A quad whose slot is already valid is dropped and pulses ``rob_double``.
+
+The read side keeps a head pointer. A read is issued when the head slot is
+valid and the output stage has room for it. The valid bit is cleared and
+``rob_retire`` is pulsed one edge after the issue, from the registered read
+enable.
+
+.. list-table:: Path from a slice to the blender
+   :header-rows: 1
+
+   * - edge
+     - registers loaded
+   * - 0
+     - ``out_valid`` at the slice
+   * - 1
+     - merge buffer entry
+   * - 2
+     - merge register, ``out_credit``
+   * - 3
+     - bank write enable, address and data, slot valid bit, ``rob_double``
+   * - 4
+     - bank write at the macros, and the earliest read issue of that slot
+   * - 5
+     - bank read at the macros, ``rob_retire``, slot valid bit cleared
+   * - 6
+     - output stage entry 0, ``blend_valid``
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage holds three entries, kept packed toward the port. Entry 0
+drives ``blend_valid`` and ``blend_data``. A read result is loaded straight
+from the bank outputs into the lowest entry that is free after the transfer
+of that edge, through a two-way select in front of entries 0 and 1.
+``blend_ready`` drives the entry load enables, the valid bits of the stage
+and the read issue, each through one gate level.
+
+A read lands two edges after it is issued. The issue rule counts the held
+entries and the two read pipeline stages (``pending``, 0 to 5) and issues when
+``pending`` is at most 2, or when it is 3 and entry 0 is transferred at this
+edge. In steady flow entry 0 and two reads in flight give a ``pending`` of 3,
+so the transfer of the current cycle lets the next read issue, and one quad
+leaves every cycle. When ``blend_ready`` falls, the reads already issued still
+find free entries, so no quad is lost or repeated. ``QUADS_OUT`` counts
+``blend_valid`` AND ``blend_ready`` from a register.
+
+Credit loops
+------------
+
+A loop with C credits and a round trip of R edges, from the edge that spends
+a credit to the edge that can spend it again, carries C/R words a cycle. Each
+loop below has C = R or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - credits
+     - round trip
+   * - top to hub input FIFO
+     - ``HUB_INPUT_DEPTH`` (4)
+     - 4 edges: send at edge 0, FIFO write at 1, pop and ``rast_credit`` at 2, registered at the top at 3, spent again at 4
+   * - hub slice queue reservation
+     - 4 entries
+     - 4 edges, from the pop to the send
+   * - hub to slice
+     - ``QUEUE_DEPTH`` (8)
+     - the slice's own delay from ``in_valid`` to ``in_credit`` plus 2 edges in the hub (register and spend)
+   * - slice to merge
+     - ``MERGE_DEPTH`` (4)
+     - 2 edges in the top (buffer write, grant with ``out_credit``) plus the slice's own 2 (register and spend)
+   * - reorder slots
+     - ``ROB_SLOTS`` (128)
+     - from the pop to the registered retire pulse at the hub, set by the slices and the shader cores
+   * - output stage
+     - 3 entries
+     - a read issued at edge 0 lands at edge 2, and the entry it fills is counted free again in the cycle of its transfer
+
+The merge loop is full only when the slice spends a returned credit in the
+cycle after it registers the pulse. The hub-to-slice loop leaves the slice six
+edges between ``in_valid`` and its ``in_credit`` pulse at one quad a cycle.
+
+Control registers and the APB crossing
+--------------------------------------
+
+The APB inputs are registered on ``apb_pclk``, and ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` come from registers. An access is decoded
+when the registered ``apb_psel`` is high and the registered ``apb_penable`` is
+low, that is once per transfer, in the cycle after the setup phase. ``ID`` is
+held in the APB domain. An unmapped address, and a core-domain register while
+the core domain is not ready, complete with ``apb_pslverr`` from the same
+decode.
+
+Every other register is in the core domain, reached through a four-phase
+handshake. The APB side latches the register index, the write flag and the
+write data, then raises ``core_request``. The core side synchronizes it with
+``qcu_sync``, performs the access in one cycle, loads the read data register
+and raises ``acknowledge``, which it holds until the request falls. The APB
+side synchronizes the acknowledge, drops the request and completes the
+transfer with the held read data. The index, write data and read data are
+stable for the whole time that their request or acknowledge is high, so they
+cross without synchronizers. A new request is raised only after the
+acknowledge of the previous one has been seen low.
+
+.. list-table:: Wait states with both clocks running
+   :header-rows: 1
+
+   * - access
+     - wait states
+   * - ``ID``, unmapped address, core register while the core domain is not ready
+     - 1
+   * - core register
+     - 4 (request at the second ``apb_pclk`` edge of the access, acknowledge through two synchronizer edges, ``apb_pready`` at the fifth), 5 when the acknowledge lands just after an ``apb_pclk`` edge
+
+The core side also drives ``armed``, which is cleared by the core reset and set
+once the synchronized request has been seen low. Only an armed core side
+serves a request. ``armed`` crosses to the APB domain through ``qcu_sync`` and
+is the core-domain-in-reset flag of the Interface chapter. When it is low, a
+new access to a core register completes with ``apb_pslverr``, and an access
+waiting for its acknowledge withdraws the request and completes with
+``apb_pslverr``. Because ``armed`` stays low until the request falls, a
+request raised before a core reset is never served after it, even when the
+reset is shorter than an ``apb_pclk`` period. Note that the APB domain sees
+the end of a core reset up to three ``apb_pclk`` edges late, and an access
+decoded in that window still completes with ``apb_pslverr``.
+
+``apb_presetn`` resets the APB side alone. The request falls, the core side
+drops its acknowledge, and the first access after the reset waits in the
+``START`` state until the acknowledge is seen low. The core registers and the
+traffic are not affected.
+
+Counters and error bits take their events from registers that capture the
+``stat_`` pulses of the partitions, ``rob_double`` and the blender transfer,
+so they follow the events by two edges. ``WARPS`` adds the four ``stat_warp``
+pulses of a cycle. An error bit is set when its event and a write of 1 meet in
+the same cycle. ``CONTROL.age_limit`` is one register that drives the
+``cfg_age_limit`` port of every slice.
+
+Resets
+------
+
+.. list-table:: Reset tree
+   :header-rows: 1
+
+   * - register
+     - input
+     - drives
+     - asserted after edge
+   * - ``u_reset.u_core_sync``
+     - ``rst_n`` through two flops
+     - the test-mode select
+     - 2
+   * - ``partition_rst_n``
+     - ``rst_n`` in test mode, else the synchronizer
+     - ``rst_n`` of ``u_hub`` and ``u_slice0`` to ``u_slice3``
+     - 3
+   * - internal reset of each partition
+     - its ``rst_n`` port
+     - the partition's logic
+     - 4
+   * - ``core_rst_n``
+     - ``partition_rst_n``
+     - the top's core-domain logic
+     - 4
+   * - ``apb_rst_n``
+     - ``apb_presetn`` in test mode, else two flops on ``apb_pclk``
+     - the APB-domain logic
+     - 2, on ``apb_pclk``
+
+The edges are counted from the pin change and hold for assertion and release
+alike. Every core-domain register of every level therefore sees reset from
+the 4th edge, and the registered ports (``rast_ready``, ``blend_valid``,
+``dispN_valid``, ``retN_ready``) are 0 from the 5th. The APB-domain registers
+are cleared at the 3rd ``apb_pclk`` edge. In test mode the select after each
+synchronizer passes the pin, so scan test controls reset directly. This is
+the only use of ``test_mode`` in the hub and the top.
+
+While a level is in reset, its credit counters and input registers are held
+at their reset values. ``rast_ready`` is 0, the FIFO and buffer valid bits are
+cleared, and credit pulses that arrive are ignored. ``qcu_clock_gate`` opens
+every gate during reset, so entries behind a closed gate also see the reset
+edges. Wide data registers carry no reset.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers
+     - gates
+     - enable
+   * - hub
+     - input FIFO entries
+     - 4
+     - ``rast_valid`` AND write select
+   * - hub
+     - slice queue entries
+     - 16
+     - queue write AND write select
+   * - hub
+     - slice output registers
+     - 4
+     - send
+   * - top
+     - skid entries
+     - 2
+     - ``rast_valid`` AND ``rast_ready`` AND write select
+   * - top
+     - send register toward the hub
+     - 1
+     - send
+   * - top
+     - merge buffer entries
+     - 16
+     - ``out_valid`` AND write select
+   * - top
+     - merge register
+     - 1
+     - any buffer not empty
+   * - top
+     - bank write address and data
+     - 1
+     - merge register valid
+   * - top
+     - output stage entries 0, 1 and 2
+     - 3
+     - ``blend_ready`` OR the entry empty for entries 0 and 1, a read landing for entry 2
+
+Every gate is a ``qcu_clock_gate`` with ``scan_en`` on its test enable.
