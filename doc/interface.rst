@@ -291,10 +291,13 @@ returned data of the lane that shaded it. Helper lanes are dropped.
 
 The first quad of a warp leaves ``out_quad`` at most 5 cycles after the edge at
 which beat 1 of that warp was transferred, as long as the slice holds output
-credits. The slice keeps that promise by holding ``ret_ready`` low while
-quads of earlier warps that are still waiting would delay the next warp's
-first quad past it. ``ret_ready`` is never low for any other reason than
-reset or that rule.
+credits. Output credits count here from the cycle after an ``out_credit``
+pulse, because the slice registers that input. The slice keeps the promise by
+holding ``ret_ready`` low while quads of earlier warps that are still waiting
+would delay the next warp's first quad past it. It also holds ``ret_ready``
+low while the capture set that the next beat would fill still holds quads to
+be sent. ``ret_ready`` is low for no other reason than reset or these two
+rules.
 
 Return checks
 ~~~~~~~~~~~~~
