@@ -37,11 +37,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=back_to_back",
+      "+test=hold8",
+      "+test=burst",
+      "+test=issue_rules",
+      "+test=ids",
       "+test=faulty_core",
-      "+test=issue_rules"
-    ]
+      "+test=reset +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/qcu.py",

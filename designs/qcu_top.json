@@ -57,15 +57,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=burst",
       "+test=zero_coverage",
       "+test=faulty_core",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=min_resets",
-      "+test=apb_crossing"
-    ]
+      "+test=core_reset +seed=4",
+      "+test=apb_reset +seed=5",
+      "+test=min_resets +seed=6",
+      "+test=apb_crossing",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/qcu.py",

@@ -73,13 +73,24 @@ module qcu_top_apb (
   } state_t;
 
   state_t state;
+  logic   fresh;
   logic   setup;
   logic   local_register;
   logic   mapped;
 
-  assign setup = select & ~enable;
+  // a master that entered its access phase while this side was in reset is
+  // served from that phase, because its setup phase was never seen
+  assign setup = select & (~enable | fresh);
   assign local_register = index == 10'd0;
   assign mapped = index <= 10'(LAST_INDEX);
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      fresh <= 1'b1;
+    end else if (state == RESPOND) begin
+      fresh <= 1'b0;
+    end
+  end
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin

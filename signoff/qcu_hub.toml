@@ -1,0 +1,25 @@
+include = "signoff/qcu_hub.limits.toml"
+design = "designs/qcu_hub.json"
+
+[files]
+synth = "build/flow/qcu_hub/base/results/1_2_yosys.v"
+odb = "build/flow/qcu_hub/base/results/6_final.odb"
+gds = "build/flow/qcu_hub/base/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qcu_hub.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qcu_hub.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
