@@ -310,7 +310,10 @@ these cases:
   between them;
 - beat 0 that follows a beat 0 with no beat 1 between them. The earlier
   beat 0 is dropped and the new one is checked by the first rule. The
-  earlier warp stays in flight, and its id is lost until reset.
+  earlier warp stays in flight, and unless the new beat 0 is of the same
+  warp its id is lost until reset.
+
+A beat that breaks more than one rule raises one pulse.
 
 A ``disp_credit`` pulse while the slice already holds ``CORE_CREDITS``
 credits is ignored and raises ``stat_credit_error``.
@@ -607,7 +610,7 @@ domain is in reset, an access to a core-domain register completes with
      - ``QUADS_IN``
      - RO
      - 0
-     - quads accepted from the rasterizer, wrapping
+     - quads accepted from the rasterizer, dropped ones included, wrapping
    * - 0x010
      - ``QUADS_DROPPED``
      - RO
@@ -652,7 +655,8 @@ reset at the same edge.
    * - ``apb_pready`` is 0 and APB-domain logic is in reset
      - from the 3rd ``apb_pclk`` edge after assertion until the 3rd after release
 
-The minimum length of ``rst_n`` is 4 cycles of ``clk``, and of
+The minimum length of ``rst_n`` is 6 cycles of ``clk``, so that every
+output is quiet before the pin is released, and of
 ``apb_presetn`` 3 cycles of ``apb_pclk``. No port accepts a transfer while the
 logic behind it is in reset: ``rast_ready`` and ``retN_ready`` are 0, no
 ``dispN_valid`` or ``blend_valid`` is raised, and credits that arrive are
@@ -664,4 +668,10 @@ counters and error bits are zero, every warp id is free and the slice holds
 domain when ``rst_n`` is asserted completes with ``apb_pslverr`` = 1.
 After ``apb_presetn`` alone the core domain keeps its registers and traffic
 continues. An access that was in progress is abandoned, and the first access
-after the reset is served normally.
+after the reset is served normally, even one whose setup phase fell while the
+APB domain was still in reset.
+
+The APB domain learns that the core domain has left reset through a
+two-stage synchronizer, so an access to a core-domain register that starts
+within 4 ``apb_pclk`` cycles after the core domain leaves reset may still
+complete with ``apb_pslverr`` = 1.

@@ -1097,10 +1097,10 @@ module qcu_tb;
           wait_cycles($urandom_range(600, 1));
           $display("minimum reset round %0d at cycle %0d", round, cycle);
           case (round % 3)
-            0: core_reset(4, 1'b0);
+            0: core_reset(6, 1'b0);
             1: apb_reset(3);
             default: fork
-              core_reset(4, 1'b0);
+              core_reset(6, 1'b0);
               apb_reset(3);
             join
           endcase
