@@ -1,7 +1,7 @@
 package qcu_pkg;
 
   // sizes
-  localparam int WINDOW_DEPTH = 7;
+  localparam int WINDOW_DEPTH = 8;
   localparam int QUEUE_DEPTH = 8;
   localparam int CORE_CREDITS = 4;
   localparam int WARP_IDS = 64;
