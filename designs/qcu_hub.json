@@ -61,7 +61,8 @@
       "+test=apb_reset +seed=5",
       "+test=min_resets +seed=6",
       "+test=apb_crossing",
-      "+test=registers"
+      "+test=registers",
+      "+test=backlog +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -674,4 +674,6 @@ APB domain was still in reset.
 The APB domain learns that the core domain has left reset through a
 two-stage synchronizer, so an access to a core-domain register that starts
 within 4 ``apb_pclk`` cycles after the core domain leaves reset may still
-complete with ``apb_pslverr`` = 1.
+complete with ``apb_pslverr`` = 1. Such an access may nevertheless have taken
+effect, so software repeats a write that failed in that window. An access that
+started before the core domain left reset never takes effect.

@@ -108,6 +108,8 @@ module qcu_slice_tb;
   int core_take_percent = 100;
   bit core_hold = 1'b0;
   bit core_release_hold = 1'b0;
+  int core_batch = 0;
+  int batch_stalls = 0;
   bit return_out_of_order = 1'b0;
   int return_gap_percent = 0;
   logic [63:0] filler = 64'hDEAD_BEEF_0BAD_F00D;
@@ -140,6 +142,8 @@ module qcu_slice_tb;
   quad_t warp_quads[64][$];
   longint last_issue = -100;
   int issue_gap_min = 1000;
+  int issue_delay = 0;
+  int last_quad_count = 0;
 
   // merge side
 
@@ -237,6 +241,8 @@ module qcu_slice_tb;
       return;
     end
 
+    issue_delay = int'(cycle - expected_in[0].sent);
+    last_quad_count = count;
     wanted = expected_descriptor(expected_in, 0, count, warp);
     if (word !== wanted)
       fail($sformatf("descriptor %0d differs: got %h expected %h", descriptors, word, wanted));
@@ -384,6 +390,8 @@ module qcu_slice_tb;
         seen_credit_errors++;
 
       // return beats
+      if (core_batch > 0 && ret_valid && !ret_ready)
+        batch_stalls++;
       if (ret_valid && ret_ready) begin
         beat_t sent;
         sent = beat_queue.pop_front();
@@ -457,6 +465,9 @@ module qcu_slice_tb;
   function automatic int ready_job();
     int limit;
     limit = return_out_of_order ? 3 : 1;
+    if (core_batch > 0)
+      return core_jobs.size() >= core_batch && core_jobs[core_batch - 1].ready <= cycle
+             || core_jobs.size() != 0 && core_jobs[0].ready + 200 <= cycle ? 0 : -1;
     if (core_release_hold)
       return core_jobs.size() >= 2 || core_jobs.size() == 1 && core_jobs[0].ready + 100 <= cycle ? 0 : -1;
     for (int j = 0; j < core_jobs.size() && j < limit; j++)
@@ -513,6 +524,9 @@ module qcu_slice_tb;
         queue_job(0, 1'b1);
         queue_job(0, 1'b0);
         inject_interleave = 1'b0;
+      end else if (index >= 0 && core_batch > 0) begin
+        while (core_jobs.size() != 0)
+          queue_job(0, 1'b0);
       end else if (index >= 0 && $urandom_range(99) >= return_gap_percent) begin
         queue_job(index, 1'b0);
         if (core_release_hold && core_jobs.size() != 0)
@@ -685,6 +699,7 @@ module qcu_slice_tb;
   task automatic issue_scenarios();
     longint start;
     int age;
+    int lone_delay;
 
     // sixteen lanes issue at once
     cfg_age_limit = 8'd255;
@@ -720,6 +735,23 @@ module qcu_slice_tb;
     expect_issue_within(start, 16, "request that does not fit");
     wait_idle(600);
 
+    // a program change closes a warp, and quads of the new program that arrive one by one
+    // afterwards all join the next warp
+    for (int i = 0; i < 2; i++)
+      send_queue.push_back(make_quad(16'h0206, 1'b0, 16'hFFFF));
+    send_queue.push_back(make_quad(16'h0207, 1'b0, 16'hFFFF));
+    expect_issue_within(cycle, 16, "program change");
+    if (last_quad_count != 2)
+      fail($sformatf("program change closed a warp of %0d quads, expected 2", last_quad_count));
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(3 + 2 * i);
+      send_queue.push_back(make_quad(16'h0207, 1'b0, 16'hFFFF));
+    end
+    expect_issue_within(cycle, 16, "sixteen lanes after a program change");
+    if (last_quad_count != 4)
+      fail($sformatf("warp after a program change has %0d quads, expected 4", last_quad_count));
+    wait_idle(400);
+
     // age limits
     foreach (age_values[i]) begin
       age = age_values[i];
@@ -730,6 +762,24 @@ module qcu_slice_tb;
       expect_issue_within(start, age + 16, $sformatf("age limit %0d", age));
       wait_idle(300);
     end
+
+    // a lone quad under age limit 0 issues a fixed time after it is sent, however long the
+    // slice was idle before, so the issue spacing never delays a warp that is allowed to go
+    cfg_age_limit = 8'd0;
+    lone_delay = -1;
+    for (int gap = 0; gap < 8; gap++) begin
+      wait_idle(300);
+      wait_cycles(gap);
+      send_queue.push_back(make_quad(16'h0208, 1'b0, 16'h0100));
+      expect_issue_within(cycle, 16, "lone quad");
+      if (lone_delay < 0)
+        lone_delay = issue_delay;
+      else if (issue_delay != lone_delay)
+        fail($sformatf("lone quad issued %0d cycles after it was sent, earlier ones %0d", issue_delay,
+                       lone_delay));
+    end
+    $display("lone quad issued %0d cycles after it was sent", lone_delay);
+    wait_idle(300);
   endtask
 
   // runs
@@ -801,6 +851,16 @@ module qcu_slice_tb;
         if (window_out < (rate_stop - rate_start) * 99 / 100)
           fail($sformatf("back-to-back returns: %0d quads out in %0d cycles", window_out,
                          rate_stop - rate_start));
+
+        // one-quad warps returned eight at a time, so both capture sets turn over as fast as beats
+        // arrive
+        core_latency = 4;
+        core_batch = 8;
+        for (int i = 0; i < 96; i++)
+          send_queue.push_back(make_quad(16'h0310 + 16'(i % 2), 1'b0, 16'h000F << (4 * (i % 4))));
+        wait_idle(3000);
+        core_batch = 0;
+        $display("batched returns: %0d cycles with ret_valid high and ret_ready low", batch_stalls);
       end
 
       "hold8": begin
@@ -894,7 +954,7 @@ module qcu_slice_tb;
           return_out_of_order = 1'b1;
           add_random(400, 20);
           wait_cycles($urandom_range(400, 20));
-          apply_reset(round % 2 == 0 ? 4 : $urandom_range(30, 4), 1'b1);
+          apply_reset(round % 2 == 0 ? 6 : $urandom_range(30, 6), 1'b1);
           core_hold = 1'b1;
           merge_drain_percent = 0;
           add_random(80, 0);

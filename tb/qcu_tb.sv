@@ -45,6 +45,7 @@ module qcu_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
+  logic test_mode = 1'b0;
   logic [48:0] scan_out;
 
   initial
@@ -109,7 +110,7 @@ module qcu_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (49'd0),
     .scan_out    (scan_out)
   );
@@ -183,11 +184,22 @@ module qcu_tb;
   } beat_t;
   beat_t beat_queue[CORES][$];
   bit in_flight[CORES][64];
+  longint free_since[CORES][64];
+  int highest_warp[CORES];
   quad_t warp_quads[CORES][64][$];
   longint last_issue[CORES];
   int core_latency = 24;
   int core_latency_spread = 0;
   int core_take_percent = 100;
+  bit core_hold[CORES];
+
+  initial
+    for (int n = 0; n < CORES; n++) begin
+      highest_warp[n] = 0;
+      core_hold[n] = 1'b0;
+      for (int w = 0; w < 64; w++)
+        free_since[n][w] = -100;
+    end
   bit return_out_of_order = 1'b0;
   int return_gap_percent = 0;
   bit inject_unknown[CORES];
@@ -214,6 +226,9 @@ module qcu_tb;
   longint apb_assert = -1000;
   longint apb_release = -1000;
   bit apb_pin_low = 1'b1;
+  int quiet_first = 6;
+  int quiet_last = 5;
+  bit bypass_check = 1'b0;
 
   // rate window
 
@@ -224,8 +239,8 @@ module qcu_tb;
   longint window_quads_out = 0;
 
   function automatic bit core_ports_quiet(longint sample);
-    return core_assert >= 0 && sample >= core_assert + 6
-           && (core_release < core_assert || sample <= core_release + 5);
+    return core_assert >= 0 && sample >= core_assert + quiet_first
+           && (core_release < core_assert || sample <= core_release + quiet_last);
   endfunction
 
   function automatic bit apb_quiet(longint sample);
@@ -294,6 +309,13 @@ module qcu_tb;
       fail($sformatf("core %0d: lane_count %0d quad_count %0d", n, lanes, count));
     if (in_flight[n][warp])
       fail($sformatf("core %0d: warp id %0d issued while in flight", n, warp));
+    for (int w = 0; w < int'(warp); w++)
+      if (!in_flight[n][w] && free_since[n][w] <= cycle - 8) begin
+        fail($sformatf("core %0d: warp id %0d taken while id %0d has long been free", n, warp, w));
+        break;
+      end
+    if (int'(warp) > highest_warp[n])
+      highest_warp[n] = int'(warp);
     if (count > expected_slice[n].size()) begin
       fail($sformatf("core %0d: descriptor of %0d quads with %0d expected", n, count,
                      expected_slice[n].size()));
@@ -351,6 +373,11 @@ module qcu_tb;
       end
     end
 
+    // in test mode the reset skips the synchronizer, so the ports change two edges early
+    if (bypass_check && (cycle == core_assert + 3 || cycle == core_release + 4) && !rast_ready)
+      fail($sformatf("rast_ready low at sample %0d after the pin changed in test mode",
+                     cycle == core_assert + 3 ? 3 : 4));
+
     if (!models_in_reset) begin
       if (window_open)
         window_cycles++;
@@ -386,8 +413,10 @@ module qcu_tb;
         if (ret_valid[n] && ret_ready[n]) begin
           beat_t sent;
           sent = beat_queue[n].pop_front();
-          if (sent.last)
+          if (sent.last) begin
             in_flight[n][sent.warp] = 1'b0;
+            free_since[n][sent.warp] = cycle + 1;
+          end
         end
       end
     end
@@ -451,7 +480,7 @@ module qcu_tb;
       disp_credit[n] <= 1'b1;
       inject_credit[n] = 1'b0;
       expected_credit_error[n] = 1'b1;
-    end else if (core_buffer[n].size() != 0 && $urandom_range(99) < core_take_percent) begin
+    end else if (core_buffer[n].size() != 0 && !core_hold[n] && $urandom_range(99) < core_take_percent) begin
       job_t job;
       logic [431:0] word;
       word = core_buffer[n].pop_front();
@@ -545,6 +574,8 @@ module qcu_tb;
   bit apb_error;
   int apb_waits;
   bit apb_abandoned;
+  bit apb_keep_through_reset = 1'b0;
+  longint apb_setup_cycle = 0;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value,
                             output logic [31:0] read_data, output bit error, output int waits);
@@ -581,13 +612,14 @@ module qcu_tb;
     apb_paddr <= address;
     apb_pwdata <= value;
     @(posedge apb_pclk);
+    apb_setup_cycle = cycle;
     apb_penable <= 1'b1;
     waits = 0;
     read_data = '0;
     error = 1'b0;
     forever begin
       @(posedge apb_pclk);
-      if (apb_pin_low) begin
+      if (apb_pin_low && !apb_keep_through_reset) begin
         apb_abandoned = 1'b1;
         break;
       end
@@ -650,6 +682,8 @@ module qcu_tb;
   int workload_sample_rate_percent = 10;
   int workload_change_percent = 50;
   int workload_zero_percent = 0;
+  int favoured_quadrant = -1;
+  int favoured_percent = 0;
   int prim_next = 0;
   logic [15:0] shader_current = 16'h0500;
   int seq_next = 0;
@@ -685,8 +719,15 @@ module qcu_tb;
     word.data = record_word(prim, shader_current, derivative, 39'({$urandom, $urandom}));
     stream.push_back(word);
 
-    x0 = $urandom_range(16 - width);
-    y0 = $urandom_range(16 - height);
+    if (favoured_quadrant >= 0 && $urandom_range(99) < favoured_percent) begin
+      width = width > 8 ? 8 : width;
+      height = height > 8 ? 8 : height;
+      x0 = 8 * (favoured_quadrant % 2) + $urandom_range(8 - width);
+      y0 = 8 * (favoured_quadrant / 2) + $urandom_range(8 - height);
+    end else begin
+      x0 = $urandom_range(16 - width);
+      y0 = $urandom_range(16 - height);
+    end
     for (int q = 0; q < 4; q++)
       for (int y = y0; y < y0 + height; y++)
         for (int x = x0; x < x0 + width; x++) begin
@@ -782,8 +823,11 @@ module qcu_tb;
       inject_lone[n] = 1'b0;
       inject_repeat[n] = 1'b0;
       inject_credit[n] = 1'b0;
-      for (int w = 0; w < 64; w++)
+      core_hold[n] = 1'b0;
+      for (int w = 0; w < 64; w++) begin
         in_flight[n][w] = 1'b0;
+        free_since[n][w] = -100;
+      end
     end
   endtask
 
@@ -875,12 +919,36 @@ module qcu_tb;
     apb_read_expect(ADDR_ID, ID_VALUE, "ID in core reset");
   endtask
 
+  // a master whose access phase runs through an APB reset is served once the reset ends
+  task automatic access_through_apb_reset(int length, logic [31:0] wanted);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_keep_through_reset = 1'b1;
+    fork
+      apb_access(1'b0, ADDR_CONTROL, '0, data, error, waits);
+      begin
+        @(negedge apb_pclk);
+        apb_reset_assert();
+        repeat (length) @(negedge apb_pclk);
+        apb_reset_release();
+      end
+    join
+    apb_keep_through_reset = 1'b0;
+    $display("access through an APB reset of %0d cycles: %0d wait states", length, waits);
+    if (error || data !== wanted)
+      fail($sformatf("access through an APB reset of %0d cycles: data %h error %0d", length, data,
+                     error));
+  endtask
+
   // one access crossing to the core domain, with a reset starting part way through it
 
   task automatic crossing_round(bit core_side, int offset, bit write);
     logic [31:0] data;
     logic [31:0] previous;
     bit error;
+    bit write_error;
+    bit setup_in_reset;
     int waits;
     previous = age_limit;
     $display("crossing round: %s reset at offset %0d, %s, cycle %0d", core_side ? "core" : "APB",
@@ -890,13 +958,17 @@ module qcu_tb;
       begin
         if (core_side) begin
           wait_cycles(offset);
-          core_reset(4, 1'b0);
+          core_reset(6, 1'b0);
         end else begin
           repeat (offset) @(negedge apb_pclk);
           apb_reset(3);
         end
       end
     join
+    write_error = write && error && !apb_abandoned;
+    // the core domain is in reset from the 4th clk edge after the pin falls to the 4th after it rises
+    setup_in_reset = apb_setup_cycle < core_release + 4;
+
     if (apb_abandoned) begin
     end else if (!write && !error && data !== previous && data !== 32'h20) begin
       fail($sformatf("read across a reset at offset %0d returned %h", offset, data));
@@ -914,13 +986,56 @@ module qcu_tb;
     end
     if (error)
       fail($sformatf("access after a reset at offset %0d failed", offset));
-    if (core_side && write && error == 0 && data !== 32'h20 && data !== 32'h41 + 32'(offset % 7))
+    if (core_side && write && !write_error && data !== 32'h20 && data !== 32'h41 + 32'(offset % 7))
       fail($sformatf("CONTROL %h after a write across a core reset", data));
+    // a write that started before the core domain left reset and failed either never reached it
+    // or was undone by the reset; one that started later may have taken effect
+    if (core_side && write_error && setup_in_reset && data !== 32'h20)
+      fail($sformatf("CONTROL %h after a write that failed across a core reset", data));
     if (!core_side && data !== previous && data !== 32'h41 + 32'(offset % 7))
       fail($sformatf("CONTROL %h after an APB reset, expected %h or the new value", data, previous));
     age_limit = data;
     if (core_side)
       check_counters("after a crossing reset");
+  endtask
+
+  // the rasterizer held back for a stretch of cycles, so every queue toward the held slice is full
+  task automatic wait_backed_up(int span, string what);
+    int stalled;
+    stalled = 0;
+    for (int i = 0; i < 4000 && stalled < span; i++) begin
+      @(negedge clk);
+      stalled = rast_valid && !rast_ready ? stalled + 1 : 0;
+    end
+    if (stalled < span)
+      fail($sformatf("%s: the rasterizer was never held back for %0d cycles", what, span));
+  endtask
+
+  // test mode takes rst_n straight to the reset registers, so the ports go quiet and come
+  // back two edges earlier than through the synchronizer
+  task automatic test_mode_reset();
+    real offset;
+    wait_idle(8000);
+    if (!rast_ready)
+      fail("rast_ready low in an idle unit");
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    quiet_first = 4;
+    quiet_last = 3;
+    bypass_check = 1'b1;
+    offset = pin_offset();
+    core_reset_assert(offset);
+    wait_cycles(8);
+    core_reset_release(offset);
+    wait_cycles(8);
+    bypass_check = 1'b0;
+    quiet_first = 6;
+    quiet_last = 5;
+    test_mode = 1'b0;
+    wait_cycles(4);
+    core_reset(6, 1'b0);
+    repeat (6) @(posedge apb_pclk);
   endtask
 
   // sustained workload: rates over the middle of the run
@@ -1048,6 +1163,15 @@ module qcu_tb;
         expected_bad_return = '0;
         expected_credit_error = '0;
         check_counters("after clearing");
+
+        // new faults while the last access is still the clear
+        apb_write_expect(ADDR_ERROR, 32'hFFFF_FFFF, "ERROR clear");
+        inject_unknown[2] = 1'b1;
+        inject_credit[0] = 1'b1;
+        wait_cycles(100);
+        if (inject_unknown[2] || inject_credit[0])
+          fail("faults after the clear were never injected");
+        check_counters("after faults that follow a clear");
       end
 
       "core_reset": begin
@@ -1086,11 +1210,20 @@ module qcu_tb;
           $display("APB reset round %0d released at cycle %0d", round, cycle);
           apb_read_expect(ADDR_CONTROL, 32'd9, "first access after the APB reset");
         end
+        for (int round = 0; round < 3; round++) begin
+          wait_cycles($urandom_range(200, 20));
+          access_through_apb_reset(3 + 2 * round, 32'd9);
+        end
         wait_idle(8000);
         check_counters("after APB resets");
       end
 
       "min_resets": begin
+        test_mode_reset();
+        apb_read_expect(ADDR_CONTROL, 32'h20, "CONTROL after a reset in test mode");
+        add_workload(10);
+        wait_idle(8000);
+        check_counters("after a reset in test mode");
         for (int round = 0; round < 6; round++) begin
           set_age_limit($urandom_range(20));
           add_workload(30);
@@ -1116,6 +1249,54 @@ module qcu_tb;
             check_counters("after a minimum reset");
           end
         end
+      end
+
+      "backlog": begin
+        set_age_limit(8);
+        favoured_percent = 85;
+        for (int n = 0; n < CORES; n++) begin
+          favoured_quadrant = n;
+          add_workload(30);
+          wait_cycles(150);
+          core_hold[n] = 1'b1;
+          wait_backed_up(40, $sformatf("core %0d held", n));
+          wait_cycles($urandom_range(300, 100));
+          $display("core %0d released at cycle %0d", n, cycle);
+          core_hold[n] = 1'b0;
+          wait_idle(8000);
+        end
+        check_counters("after held cores");
+
+        // quads left in the hub's queues by a reset must never come out
+        for (int n = 0; n < CORES; n++) begin
+          set_age_limit(8);
+          favoured_quadrant = n;
+          add_workload(30);
+          wait_cycles(150);
+          core_hold[n] = 1'b1;
+          wait_backed_up(40, $sformatf("core %0d held before a reset", n));
+          $display("core reset with core %0d held at cycle %0d", n, cycle);
+          core_reset(6 + 3 * n, 1'b0);
+          repeat (6) @(posedge apb_pclk);
+          favoured_quadrant = -1;
+          add_workload(12);
+          wait_idle(8000);
+          expect_after_core_reset($sformatf("after a reset with core %0d held", n));
+        end
+
+        // long core latency on one quadrant, so that its slice keeps many warp ids in flight
+        core_latency = 160;
+        set_age_limit(2);
+        favoured_quadrant = 2;
+        favoured_percent = 100;
+        add_workload(40);
+        wait_idle(12000);
+        $display("highest warp id on core 2: %0d", highest_warp[2]);
+        if (highest_warp[2] < 16)
+          fail($sformatf("core 2 saw warp ids up to %0d only", highest_warp[2]));
+        favoured_quadrant = -1;
+        core_latency = 24;
+        check_counters("after long latency");
       end
 
       "apb_crossing": begin
