@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+RUN ?= base
+BUILD := build/flow
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must point at the flow scripts)
+endif
+
+include flow/qcu_slice/sources.mk
+include flow/qcu_hub/sources.mk
+
+# cell choice
+# DFFHQx4 has no scan twin. synthesis maps LVT only, so that SLVT enters
+# through timing repair alone and stays well under its share of the cells.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+LAYOUT_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4*
+SYNTH_DONT_USE := $(LAYOUT_DONT_USE) *_ASAP7_75t_SL
+
+# engine call for one block and run
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk FLOW_VARIANT=$(RUN) \
+  WORK_HOME=$(BUILD)/$(1)/$(RUN) \
+  RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results \
+  LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports \
+  OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
+  NUM_CORES=$(NUM_CORES)
+
+# a stage key holds the hash of its inputs and is rewritten only when that
+# hash changes, so a stage reruns on changed content and never on a new date.
+key = mkdir -p $(dir $@) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.$$$$ && \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+FLOW_SHARED_FLOORPLAN := flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_SHARED_PLACE := flow/scan_stitch.tcl flow/place_post.tcl
+FLOW_SHARED_CTS := flow/clock_pre.tcl flow/clock_post.tcl
+
+# $(1) block, $(2) short name, $(3) sources
+define block_rules
+$(1)_DIR := $(BUILD)/$(1)/$(RUN)
+$(1)_RESULTS := $$($(1)_DIR)/results
+$(1)_SDC := constraints/$(1).sdc
+$(1)_SETTINGS := flow/$(1)/config.mk flow/$(1)/layout.mk flow/$(1)/sources.mk
+
+$$($(1)_DIR)/synth.key: FORCE
+	@$$(call key,$(3) $$($(1)_SDC) flow/$(1)/config.mk flow/$(1)/sources.mk,$(SYNTH_DONT_USE))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/synth.key
+	$(call orfs,$(1)) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+$$($(1)_DIR)/floorplan.key: $$($(1)_RESULTS)/1_synth.odb FORCE
+	@$$(call key,$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_SDC) $$($(1)_SETTINGS) \
+	  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl $(FLOW_SHARED_FLOORPLAN),$(LAYOUT_DONT_USE))
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/floorplan.key
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-floorplan
+
+$$($(1)_DIR)/place.key: $$($(1)_RESULTS)/2_floorplan.odb FORCE
+	@$$(call key,$$($(1)_DIR)/floorplan.key $(FLOW_SHARED_PLACE),)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/place.key
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-place
+
+$$($(1)_DIR)/report.key: $$($(1)_RESULTS)/3_place.odb FORCE
+	@$$(call key,$$($(1)_DIR)/place.key flow/report_place.tcl,)
+
+$$($(1)_DIR)/reports/place_timing.rpt: $$($(1)_DIR)/report.key
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+
+$$($(1)_DIR)/cts.key: $$($(1)_RESULTS)/3_place.odb FORCE
+	@$$(call key,$$($(1)_DIR)/place.key flow/$(1)/clock.tcl $(FLOW_SHARED_CTS),)
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/cts.key
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/4_cts.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-route do-finish
+
+$$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl
+	$(call orfs,$(1)) RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_image \
+	  QCU_IMAGE=$$@ run
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-report $(2)-check $(2)-image $(2)-cts $(2)-finish $(2)-early
+$(2)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(2)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(2)-place: $$($(1)_RESULTS)/3_place.odb
+$(2)-report: $$($(1)_DIR)/reports/place_timing.rpt
+$(2)-image: $$($(1)_DIR)/$(1)_place.png
+$(2)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(2)-finish: $$($(1)_RESULTS)/6_final.odb
+
+$(2)-check: $$($(1)_RESULTS)/3_place.odb
+	$(call orfs,$(1)) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
+	  QCU_CHECK_DB=$$($(1)_RESULTS)/3_place.odb run
+
+$(2)-early: $$($(1)_RESULTS)/3_place.odb
+	signoff run signoff/$(1).toml --early $$($(1)_RESULTS)/3_place.odb --out $(BUILD)/early_$(2)
+endef
+
+$(eval $(call block_rules,qcu_slice,slice,$(QCU_SLICE_RTL)))
+$(eval $(call block_rules,qcu_hub,hub,$(QCU_HUB_RTL)))
+
+include flow/qcu_top/rules.mk
+
+# continuous integration
+.PHONY: ci images signoff
+ci:
+	scripts/ci.sh
+
+images: slice-image hub-image top-image
+
+signoff: slice-finish hub-finish
+	signoff run signoff/qcu_slice.toml
+	signoff run signoff/qcu_hub.toml
+
+.PHONY: FORCE
+FORCE:

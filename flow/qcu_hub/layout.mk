@@ -1,0 +1,26 @@
+# floorplan
+export DIE_AREA = 0 0 66.258 46.44
+export CORE_AREA = 1.08 1.08 65.178 45.36
+export FOOTPRINT_TCL = flow/qcu_hub/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/qcu_hub/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_post.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/qcu_hub/clock.tcl
+export POST_CTS_TCL = flow/clock_post.tcl
+export HOLD_SLACK_MARGIN = 15
+export QCU_SDC = constraints/qcu_hub.sdc

@@ -1,0 +1,9 @@
+source flow/clock_pre.tcl
+
+# tree settings
+# a partition has 250 ps of insertion and 50 ps of skew. clock wires are
+# estimated on M5 and the tree is built from LVT BUFx12 buffers.
+set_wire_rc -clock -layer M5
+set ::env(CTS_BUF_LIST) "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L"
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 30

@@ -1,0 +1,70 @@
+TOP_BUILD ?= build/topflow
+TOP_CORES ?= 4
+TOP_ORFS = $(TOP_BUILD)/orfs
+TOP_RESULTS = $(TOP_ORFS)/results/asap7/qcu_top/base
+TOP_PYTHON ?= python3
+
+# The platform sets DONT_USE_CELLS with '=', so the whole list goes on the
+# command line. RVT is loaded only for the port driver that the SDC names.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/qcu_top/config.mk WORK_HOME=$(TOP_ORFS) TOP_BUILD=$(TOP_BUILD) \
+	NUM_CORES=$(TOP_CORES)
+
+# partition shells
+# The partitions enter the top's synthesis as port lists. Their own RTL can't
+# be read there, because slang keeps the localparams of a black box as
+# parameters that the Liberty cell doesn't have.
+TOP_KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TOP_SLICE_RTL = rtl/qcu_pkg.sv rtl/qcu_clock_gate.sv rtl/qcu_sync.sv rtl/qcu_rf_64x64.sv \
+	rtl/macros/fakeregfile_64x64.v $(sort $(wildcard rtl/slice/*.sv))
+TOP_HUB_RTL = rtl/qcu_pkg.sv rtl/qcu_clock_gate.sv rtl/qcu_sync.sv rtl/qcu_sram_256x64.sv \
+	rtl/macros/fakeram_256x64.v $(sort $(wildcard rtl/hub/*.sv))
+
+top_shell = mkdir -p $(dir $@) && \
+	yosys -q -l $@.log -p "read_liberty -lib $(TOP_KIT_LIB); read_slang --top $(1) $^; \
+	  hierarchy -top $(1); blackbox $(1); write_verilog -blackboxes -noattr $@.all" && \
+	awk '/^module $(1)\(/,/^endmodule/' $@.all > $@ && grep -q '^endmodule' $@
+
+$(TOP_BUILD)/shells/qcu_slice.v: $(TOP_SLICE_RTL)
+	$(call top_shell,qcu_slice)
+
+$(TOP_BUILD)/shells/qcu_hub.v: $(TOP_HUB_RTL)
+	$(call top_shell,qcu_hub)
+
+.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-sources top-early top-clean
+
+top-views: $(TOP_BUILD)/views/qcu_slice.lef
+
+$(TOP_BUILD)/views/qcu_slice.lef: flow/qcu_top/partition_stubs.py
+	$(TOP_PYTHON) flow/qcu_top/partition_stubs.py $(TOP_BUILD)/views
+
+top-synth: top-views $(TOP_BUILD)/shells/qcu_slice.v $(TOP_BUILD)/shells/qcu_hub.v
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" place
+
+top-report: top-place
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen QCU_TOP_DB=$(TOP_RESULTS)/3_place.odb QCU_IMAGE=$(TOP_BUILD)/qcu_top_placed.png \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/qcu_top/image.tcl
+
+top-sources: top-floorplan
+	QCU_TOP_DB=$(TOP_RESULTS)/2_floorplan.odb QCU_TOP_SOURCES=$(TOP_BUILD)/power_sources.toml \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/qcu_top/bump_sources.tcl
+
+TOP_SIGNOFF ?= signoff/qcu_top.toml
+
+top-early: top-place
+	signoff run $(TOP_SIGNOFF) -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/early
+
+top-clean:
+	rm -rf $(TOP_ORFS)

@@ -1,0 +1,98 @@
+Run records
+===========
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, timed by the
+flow's own report after placement, with ideal clocks. Hold, overflow and DRC
+are empty where the run stopped before the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - slice depth 8 synthesis
+     - ``219a370``
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,843
+     - 4,530.7
+     - :doc:`window_depth`
+   * - slice depth 7 synthesis
+     - ``219a370`` with depth 7
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,315
+     - 4,170.8
+     - :doc:`window_depth`
+   * - slice 140 x 76.14 um
+     - ``be7d646``
+     - slice
+     - detailed placement
+     - 0 (worst +94.6)
+     - 0
+     -
+     -
+     -
+     - 23,558
+     - 3,584.9
+     - :doc:`partition_place`
+   * - slice 154.60 x 69.66 um
+     - see below
+     - slice
+     - detailed placement
+     - 0 (worst +80.6)
+     - 0
+     -
+     -
+     -
+     - 23,477
+     - 3,577.9
+     - :doc:`partition_place`
+   * - hub 56.16 x 55.00 um
+     - ``be7d646``
+     - hub
+     - detailed placement
+     - 0 (worst +189.7)
+     - 0
+     -
+     -
+     -
+     - 4,355
+     - 813.6
+     - :doc:`partition_place`
+   * - hub 66.26 x 46.44 um
+     - see below
+     - hub
+     - detailed placement
+     - 0 (worst +257.2)
+     - 0
+     -
+     -
+     -
+     - 4,348
+     - 813.3
+     - :doc:`partition_place`
+
+"See below" rows were made on the tree of the commit that added this table.
+Cell counts after placement exclude taps and macros.
