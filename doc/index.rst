@@ -18,6 +18,7 @@ about 119,000 cells and 30 SRAM macros.
    slice
    hub_top
    physical
+   top_physical
    verification
    integration
    design_review

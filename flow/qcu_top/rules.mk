@@ -38,7 +38,7 @@ $(TOP_BUILD)/shells/qcu_hub.v: $(TOP_HUB_RTL)
 
 top-views: $(TOP_BUILD)/views/qcu_slice.lef
 
-$(TOP_BUILD)/views/qcu_slice.lef: flow/qcu_top/partition_stubs.py
+$(TOP_BUILD)/views/qcu_slice.lef: flow/qcu_top/partition_stubs.py flow/qcu_slice/layout.mk flow/qcu_hub/layout.mk
 	$(TOP_PYTHON) flow/qcu_top/partition_stubs.py $(TOP_BUILD)/views
 
 top-synth: top-views $(TOP_BUILD)/shells/qcu_slice.v $(TOP_BUILD)/shells/qcu_hub.v

@@ -1,0 +1,445 @@
+Top-level Physical Design
+=========================
+
+The top ``qcu_top`` places the four slices and the hub as hardened macros,
+together with its own five reorder buffer banks and its own logic: the
+rasterizer skid buffer, the merge buffers, the reorder buffer control, the
+output stage, the APB registers and the reset synchronizers. Slices sit in the
+four corners, the hub at the west end of the horizontal spine between the two
+slice rows, and the reorder buffer row in the spine between the two groups of
+slice outputs. The top routes signals on M2 to M7 and uses M8 and M9 for
+power alone.
+
+Outline
+-------
+
+The outline follows from the partitions' outlines, which the partition flows
+own (Physical Design chapter, section Outlines). The slice is 140.00 x
+76.14 um and the hub 56.16 x 55.00 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - die width
+     - 4 + 140.00 + 12 + 140.00 + 4
+     - 300.00 um
+   * - die height
+     - 6 + 76.14 + 4 + 55.00 + 4 + 76.14 + 6
+     - 227.28 um
+   * - aspect ratio
+     - 300.00 / 227.28
+     - 1.32:1
+   * - core
+     - die inset by 0.54 um (two rows)
+     - 298.92 x 226.20 um
+
+The 4 um margins at the west and east edges hold the clock trunk and the port
+buffers, and the 6 um margins at the north and south edges hold the buffers
+of the core interface ports. The 12 um channel between the two slices of a
+row and the 4 um channels between the hub and the slices are plain channels.
+
+Note that the specification asks for a 1.6:1 rectangle. That held for the
+first slice estimate of 140 x 56 um (a 300 x 187 um die). The slice height
+that its area needs gives 1.32:1, and the outline can only return to 1.6:1
+if the slice becomes wider and lower, which widens the die beyond 300 um.
+
+Partition placement
+-------------------
+
+``flow/qcu_top/floorplan.tcl`` finds the partitions and banks by their
+masters and places them with ``place_macro``. Positions are rounded to
+0.432 um in x, where the 0.054 um sites and the 0.048 um M5 tracks coincide,
+so that every partition pin on M5 stays on a top track, and to the 0.27 um
+rows in y. ``place_macro`` then moves a block onto the track grid of its pins.
+The script fails when a channel between partitions is wider than 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - origin (um)
+     - edge toward the spine
+   * - ``u_slice0``
+     - MX
+     - (3.888, 145.26)
+     - south
+   * - ``u_slice1``
+     - MX
+     - (155.520, 145.26)
+     - south
+   * - ``u_slice2``
+     - R0
+     - (3.888, 5.94)
+     - north
+   * - ``u_slice3``
+     - R0
+     - (155.520, 5.94)
+     - north
+   * - ``u_hub``
+     - R0
+     - (3.888, 86.16)
+     -
+
+The west slices start at 3.888 um, the nearest grid point to 4 um. The east
+slices start at the last grid point that keeps the channel within 12 um,
+which leaves a channel of 11.632 um and an east margin of 4.48 um. The north
+pair is mirrored about the horizontal axis, so that every slice has its core
+interface (``disp_``, ``ret_``) on the outer edge of the die and its hub and
+merge interface (``in_``, ``out_``) on the edge that faces the spine.
+
+Reorder buffer row
+~~~~~~~~~~~~~~~~~~
+
+The five ``fakeregfile_128x64`` banks (8.36 x 33.60 um) stand in one row. The
+row is centred between the merge outputs of the west slices and those of the
+east slices. The floorplan script takes the mean position of each group's
+``out_`` pins (115.9 um and 267.5 um) and rounds their midpoint (191.7 um) to
+a multiple of 25 um (200 um), so that the row falls between two bump columns.
+The row is centred vertically on the die, which lies between two bump rows.
+All bank pins are on the west edge on M4, so banks 0, 2 and 4 are mirrored
+(MY). Banks 0 and 1 and banks 2 and 3 face one shared pin channel each, and
+bank 4 faces its own channel on its east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - row width
+     - 5 x 8.36 + 3 x 5.40 = 58.00 um, from 171.07 to 229.07 um
+   * - row height
+     - 33.60 um, from 96.96 to 130.56 um
+   * - pin channel
+     - 5.40 um, for the write data, read data and address registers of two banks
+   * - orientations, west to east
+     - MY, R0, MY, R0, MY
+
+The merge logic is placed on the west side of the row, and the output stage
+between the row and the east edge, where the ``blend_`` pins are.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position
+   * - ``clk``
+     - west
+     - 3.0 um from the south-west corner, M4
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``
+     - west
+     - 0.02 to 0.30 of the spine band
+   * - ``apb_``
+     - west
+     - 0.34 to 0.66 of the spine band
+   * - ``rast_``
+     - west
+     - 0.70 to 0.98 of the spine band, level with the hub's ``rast_`` pins
+   * - ``blend_``
+     - east
+     - 0.05 to 0.95 of the spine band
+   * - ``disp0_``, ``ret0_``, ``disp1_``, ``ret1_``
+     - north
+     - over the pin of slice 0 or 1 that each connects to
+   * - ``disp2_``, ``ret2_``, ``disp3_``, ``ret3_``
+     - south
+     - under the pin of slice 2 or 3 that each connects to
+
+The spine band runs from 0.5 um above the south slices to 0.5 um below the
+north slices. Pins on the west and east edges are on M4 and are spread by
+``flow/pins.tcl``. Each core interface port is placed by query: the script
+follows the net from every ``disp_`` and ``ret_`` pin of a slice to its one
+top port and puts that port on the outer edge at the same x, on the same M5
+track. The wire between them is the 6 um margin with the port buffer in it.
+The script fails if such a pin does not lead to exactly one port, or if any
+port is left without a place.
+
+Every port that switches has a buffer at the top. ``buffer_ports`` inserts
+them at global placement (4,307 ports). It leaves out ``scan_en`` and
+``test_mode``, which the constraints hold by case analysis, so
+``flow/qcu_top/port_buffers.tcl`` inserts those two beside their pins after
+global placement. The clock ports get their buffers from the clock tree. The
+scan ports that the RTL ties or leaves open get their buffers when the chains
+are stitched.
+
+Routing layers
+--------------
+
+Top signals use M2 to M7. The partitions obstruct M1 to M6, so M7 is the only
+signal layer over them, and outside the partitions signals are held to M2 to
+M6. M8 and M9 carry power alone. ``MAX_ROUTING_LAYER`` is M7. The M7 routing
+blockage outside the partitions belongs to the routing stage and is not in the
+flow yet.
+
+Power grid
+----------
+
+The grid is written in ``flow/qcu_top/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a VDD and VSS pair
+     - joins
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (cell rails)
+     - cells
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - M2, M6, bank supply pins on M4
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - M5, M7
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - M6 in the top and the partitions' M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 12.5 um
+     - M7, M9
+   * - M9
+     - vertical
+     - 1.6 um
+     - 8.333 um (three pairs to a 25 um bump column)
+     - bumps
+
+M1 to M6 repeat the partitions' grid, so that the top's cell rows see the same
+grid as a partition's. M7 crosses every partition and lands on its M6 supply
+straps through a macro grid for ``qcu_slice`` and ``qcu_hub``. The bank grid
+joins the banks' M4 supply pins to the M5 straps over them.
+
+The vias from M6 to M7 and from M7 to M8 are cut on a 0.08 um pitch and those
+from M8 to M9 on a 0.114 um pitch. pdngen's default arrays above M6 are denser
+than the DRC deck allows.
+
+Bumps and sources
+~~~~~~~~~~~~~~~~~
+
+The unit is fed from the GPU's bump array through M9. VDD and VSS bumps
+alternate on a 25 um grid in both directions, so each rail has a bump every
+50 um, and each bump has a 16 um pad. The die is placed on the array with bump
+columns at x = 12.5 + 25i um and bump rows at y = 101.14 + 25j um, which puts
+the die centre (and the reorder buffer row) midway between two columns and
+two rows. Chip integration must keep this alignment.
+
+The M9 straps sit at 6.25 + 4.1665k um, VSS and VDD alternating. A pad centred
+on a column at x covers the straps at x - 6.25, x - 2.08, x + 2.08 and
+x + 6.25 um, two of each rail, whatever the bump's rail. The sign-off
+sources are points on the two straps of the bump's rail under each pad, at
+the pad centre and 6 um above and below it, clipped to the die.
+``flow/qcu_top/bump_sources.tcl`` reads them from the database and writes the
+``power.sources`` entries, and fails if a pad has no strap of its rail under
+it.
+
+The reorder buffer row draws 7.5 mW (five banks at 1.5 mW). It spans x = 171.1
+to 229.1 um and y = 97.0 to 130.6 um, which covers the bumps at x = 187.5 and
+212.5 um on the rows at y = 101.14 and 126.14 um: two VDD and two VSS bumps.
+The top's share of the static drop is 2.5% per rail (the partitions keep
+0.5%). The drop is judged by ``signoff`` on the routed top. It has not been
+analysed yet.
+
+Clock plan
+----------
+
+``clk`` enters at the south-west corner, where the GPU clock spine ends. A
+trunk of ``BUFx12`` buffers about every 25 um runs north in the west margin
+to the channel under the hub, east along that channel to the hub's east edge
+and on to a root buffer at the die centre (150.0, 113.64) um. From the root:
+
+- four equal branches, one to the clock pin of each slice at the middle of its
+  inner edge, each with one buffer in the spine, clear of the hub and the
+  reorder buffer row, and one in the channel beside the pin. The four pins
+  lie at the same distance from the root, so equal branches give the
+  north-east slice the same arrival as the south-west one;
+- one branch to the hub's clock pin at the middle of its east edge, shorter,
+  and padded with delay cells to the slices' arrival after the tree is built;
+- one net for the top's own registers and clock gates, on which the tree
+  builder builds a balanced tree. The reorder buffer banks' clock pins are
+  taken off the tree before it is built and hung on the nearest register leaf
+  afterwards, so that the banks are clocked with the registers that feed and
+  read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - insertion delay, ``clk`` pin to each partition clock pin
+     - 275 ps
+   * - skew between partition clock pins, after their own insertion
+     - 40 ps
+   * - insertion delay inside a partition
+     - 250 ps
+   * - insertion delay to any flop or macro clock pin, both levels
+     - at most 600 ps, with derates and the port driver
+   * - top registers
+     - the partition pin arrival plus the partition's own insertion, so that
+       the top's registers meet the partitions' registers
+
+``flow/qcu_top/clock.tcl`` builds the trunk, the root and the branches and
+passes the top's register net, its gated nets and ``apb_pclk`` to the tree
+builder. It runs in the clock tree stage, after placement, and has not been
+run yet.
+
+Constraints
+-----------
+
+The constraints are ``constraints/qcu_top_func.sdc`` and
+``constraints/qcu_top_shift.sdc``, one for each mode, which both read
+``constraints/qcu_top_common.sdc``. Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 1000 ps
+     - 5000 ps
+   * - ``apb_pclk``
+     - 10000 ps
+     - 5000 ps
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps. In ``func``,
+``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1. Cells and nets
+carry a 5% derate, early and late, and the reorder buffer banks, which have
+only a typical view, 10%. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
+every output loads 4 fF. The RVT buffer library is loaded for that driver
+alone, and no RVT cell is used.
+
+Every port delay counts from the mean clock arrival at the registers of its
+clock (``at_mean_arrival``). All minimum delays are 0.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum delay, in and out
+   * - ``rast_``
+     - ``clk``
+     - 500 ps
+   * - ``blend_``
+     - ``clk``
+     - 450 ps
+   * - ``dispN_``, ``retN_``
+     - ``clk``
+     - 400 ps
+   * - ``apb_`` (but ``apb_pclk``, ``apb_presetn``)
+     - ``apb_pclk``
+     - 4000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` but bit 8
+     - ``clk``
+     - 200 ps (20%)
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_pclk``
+     - 2000 ps (20%)
+
+In ``shift`` every port has 20% of the 5000 ps period, against ``clk`` or,
+for the APB ports and scan chain 8, against ``apb_pclk``.
+
+``rst_n`` and ``apb_presetn`` are asynchronous. Each is given an input delay
+of 0 against its own clock only so that it is clocked, and every path from
+them is held to 1.0 ns by ``set_max_delay -ignore_clock_latency`` with a
+``set_false_path -hold``. The paths from ``apb_pclk`` to ``clk`` and back
+carry the same pair of constraints. They are the APB request and acknowledge
+handshake, the core domain's ``armed`` flag, and the address, write data and
+read data that the handshake holds stable. No clock groups and no full false
+paths are used.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``rst_n``
+     - ``u_reset.u_core_sync``
+     - two-stage synchronizer (``func``); bypassed by ``test_mode`` in ``shift``
+   * - ``apb_presetn``
+     - ``u_reset.u_apb_sync``
+     - two-stage synchronizer (``func``); bypassed by ``test_mode`` in ``shift``
+   * - ``u_apb.core_request``
+     - ``u_regs.u_request_sync``
+     - two-stage synchronizer
+   * - ``u_regs.acknowledge``, ``u_regs.armed``
+     - ``u_apb.u_acknowledge_sync``, ``u_apb.u_armed_sync``
+     - two-stage synchronizers
+   * - ``u_apb.core_index``, ``core_write``, ``core_write_data``
+     - core-domain registers
+     - held stable, sampled behind the synchronized request
+   * - ``u_regs.read_data``
+     - ``apb_prdata``
+     - held stable, sampled behind the synchronized acknowledge
+
+Partition views
+---------------
+
+The top reads each partition as a LEF abstract and a Liberty view for each of
+the slow, typical and fast corners. Until the partition flows deliver them,
+``flow/qcu_top/partition_stubs.py`` writes stand-in views into the build
+folder, with the outline, pin plan and M6 supply straps of the Physical Design
+chapter. Their timing arcs are estimates that assume 250 ps of clock insertion
+inside the partition. At the slow corner an output changes 330 ps after the
+partition's clock pin and an input must arrive 190 ps before it, and the
+typical and fast views scale these by 0.75 and 0.6. Every figure measured with
+them is an estimate. ``SLICE_LEF``, ``SLICE_SLOW_LIB``, ``SLICE_FAST_LIB`` and
+the ``HUB_`` equivalents in ``flow/qcu_top/config.mk`` point the flow at the
+real views once they exist.
+
+For synthesis, the partitions enter the top as port lists that ``make`` cuts
+from their own RTL (``build/topflow/shells/``), because ``read_slang`` keeps
+the local parameters of a black box's body as parameters that the Liberty
+cell does not have.
+
+Flow
+----
+
+``flow/qcu_top/rules.mk`` is included by the root ``Makefile`` and drives
+OpenROAD-flow-scripts with ``flow/qcu_top/config.mk`` from the project root.
+Synthesis maps LVT cells only, with an empty adder map and ``-noabc``, and
+later stages time the slow and fast corners together with LVT and SLVT cells.
+Results go to ``build/topflow/orfs/``. ``TOP_CORES`` (default 4) sets the
+thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make top-synth``
+     - stand-in views, partition port lists, ``1_2_yosys.v`` and ``1_synth.odb``
+   * - ``make top-floorplan``
+     - partitions, banks, pins, taps and grid, ``2_floorplan.odb``
+   * - ``make top-place``
+     - port buffers, global placement, repair and detailed placement,
+       ``3_place.odb``
+   * - ``make top-report``
+     - ``place_timing.rpt`` at the slow corner; fails on an unconstrained
+       endpoint or a constraint problem
+   * - ``make top-image``
+     - a picture of the placed top
+   * - ``make top-sources``
+     - the bump sources for the sign-off configuration
+   * - ``make top-early``
+     - ``signoff run --early`` on the placed database
