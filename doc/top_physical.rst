@@ -14,8 +14,8 @@ Outline
 -------
 
 The outline follows from the partitions' outlines, which the partition flows
-own (Physical Design chapter, section Outlines). The slice is 140.00 x
-76.14 um and the hub 56.16 x 55.00 um.
+own (Physical Design chapter, section Outlines). The slice is 154.60 x
+69.66 um and the hub 66.26 x 46.44 um.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +24,28 @@ own (Physical Design chapter, section Outlines). The slice is 140.00 x
      - derivation
      - value
    * - die width
-     - 4 + 140.00 + 12 + 140.00 + 4
-     - 300.00 um
+     - 4 + 154.60 + 12 + 154.60 + 4
+     - 329.20 um
    * - die height
-     - 6 + 76.14 + 4 + 55.00 + 4 + 76.14 + 6
-     - 227.28 um
+     - 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6
+     - 205.76 um
    * - aspect ratio
-     - 300.00 / 227.28
-     - 1.32:1
+     - 329.20 / 205.76
+     - 1.600:1
    * - core
      - die inset by 0.54 um (two rows)
-     - 298.92 x 226.20 um
+     - 328.12 x 204.68 um
 
 The 4 um margins at the west and east edges hold the clock trunk and the port
 buffers, and the 6 um margins at the north and south edges hold the buffers
 of the core interface ports. The 12 um channel between the two slices of a
 row and the 4 um channels between the hub and the slices are plain channels.
 
-Note that the specification asks for a 1.6:1 rectangle. That held for the
-first slice estimate of 140 x 56 um (a 300 x 187 um die). The slice height
-that its area needs gives 1.32:1, and the outline can only return to 1.6:1
-if the slice becomes wider and lower, which widens the die beyond 300 um.
+The partition outlines were shaped for the specification's 1.6:1 rectangle.
+The first estimate of 140 x 56 um slices gave a 300 x 187.5 um die, but the
+slice needs 10,197 um2 of core, so the die grew to 329.20 x 205.76 um at the
+same ratio. The placed channel between the two slices of a row is 11.72 um,
+because partition positions are rounded to the 0.432 um grid below.
 
 Partition placement
 -------------------
@@ -97,8 +98,8 @@ Reorder buffer row
 The five ``fakeregfile_128x64`` banks (8.36 x 33.60 um) stand in one row. The
 row is centred between the merge outputs of the west slices and those of the
 east slices. The floorplan script takes the mean position of each group's
-``out_`` pins (115.9 um and 267.5 um) and rounds their midpoint (191.7 um) to
-a multiple of 25 um (200 um), so that the row falls between two bump columns.
+``out_`` pins and rounds their midpoint to a multiple of 25 um (200 um), so
+that the row falls between two bump columns.
 The row is centred vertically on the die, which lies between two bump rows.
 All bank pins are on the west edge on M4, so banks 0, 2 and 4 are mirrored
 (MY). Banks 0 and 1 and banks 2 and 3 face one shared pin channel each, and
@@ -112,7 +113,7 @@ bank 4 faces its own channel on its east side.
    * - row width
      - 5 x 8.36 + 3 x 5.40 = 58.00 um, from 171.07 to 229.07 um
    * - row height
-     - 33.60 um, from 96.96 to 130.56 um
+     - 33.60 um, from 86.16 to 119.76 um
    * - pin channel
      - 5.40 um, for the write data, read data and address registers of two banks
    * - orientations, west to east
@@ -237,9 +238,9 @@ Bumps and sources
 The unit is fed from the GPU's bump array through M9. VDD and VSS bumps
 alternate on a 25 um grid in both directions, so each rail has a bump every
 50 um, and each bump has a 16 um pad. The die is placed on the array with bump
-columns at x = 12.5 + 25i um and bump rows at y = 101.14 + 25j um, which puts
-the die centre (and the reorder buffer row) midway between two columns and
-two rows. Chip integration must keep this alignment.
+columns at x = 12.5 + 25i um and bump rows at y = 15.38 + 25j um, which puts
+the die centre midway between two bump rows and the reorder buffer row over
+two of them. Chip integration must keep this alignment.
 
 The M9 straps sit at 6.25 + 4.1665k um, VSS and VDD alternating. A pad centred
 on a column at x covers the straps at x - 6.25, x - 2.08, x + 2.08 and
@@ -251,8 +252,9 @@ the pad centre and 6 um above and below it, clipped to the die.
 it.
 
 The reorder buffer row draws 7.5 mW (five banks at 1.5 mW). It spans x = 171.1
-to 229.1 um and y = 97.0 to 130.6 um, which covers the bumps at x = 187.5 and
-212.5 um on the rows at y = 101.14 and 126.14 um: two VDD and two VSS bumps.
+to 229.1 um and y = 86.2 to 119.8 um, which covers the bumps at x = 187.5 and
+212.5 um on the rows at y = 90.38 and 115.38 um: two VDD and two VSS
+bumps.
 The top's share of the static drop is 2.5% per rail (the partitions keep
 0.5%). The drop is judged by ``signoff`` on the routed top. It has not been
 analysed yet.

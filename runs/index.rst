@@ -94,5 +94,18 @@ are empty where the run stopped before the stage that measures them.
      - 813.3
      - :doc:`partition_place`
 
+   * - top 329.20 x 205.76 um
+     - see below
+     - top
+     - detailed placement
+     - 0 (worst +66.1)
+     - 0
+     -
+     -
+     -
+     - 20,136
+     - 3,207.1
+     - :doc:`top_place`
+
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -62,8 +62,8 @@ lib = { slow = "$hub_slow_lib", fast = "$hub_fast_lib", typical = "$hub_typ_lib"
 
 # sources are the M9 strap points under each bump pad, written by make top-sources (flow/qcu_top/bump_sources.tcl)
 [power]
-sources.VDD = [["M9", 18.743, 1.140], ["M9", 18.743, 7.140], ["M9", 10.410, 1.140], ["M9", 10.410, 7.140], ["M9", 18.743, 45.140], ["M9", 18.743, 51.140], ["M9", 18.743, 57.140], ["M9", 10.410, 45.140], ["M9", 10.410, 51.140], ["M9", 10.410, 57.140], ["M9", 18.743, 95.140], ["M9", 18.743, 101.140], ["M9", 18.743, 107.140], ["M9", 10.410, 95.140], ["M9", 10.410, 101.140], ["M9", 10.410, 107.140], ["M9", 18.743, 145.140], ["M9", 18.743, 151.140], ["M9", 18.743, 157.140], ["M9", 10.410, 145.140], ["M9", 10.410, 151.140], ["M9", 10.410, 157.140], ["M9", 18.743, 195.140], ["M9", 18.743, 201.140], ["M9", 18.743, 207.140], ["M9", 10.410, 195.140], ["M9", 10.410, 201.140], ["M9", 10.410, 207.140], ["M9", 43.742, 20.140], ["M9", 43.742, 26.140], ["M9", 43.742, 32.140], ["M9", 35.409, 20.140], ["M9", 35.409, 26.140], ["M9", 35.409, 32.140], ["M9", 43.742, 70.140], ["M9", 43.742, 76.140], ["M9", 43.742, 82.140], ["M9", 35.409, 70.140], ["M9", 35.409, 76.140], ["M9", 35.409, 82.140], ["M9", 43.742, 120.140], ["M9", 43.742, 126.140], ["M9", 43.742, 132.140], ["M9", 35.409, 120.140], ["M9", 35.409, 126.140], ["M9", 35.409, 132.140], ["M9", 43.742, 170.140], ["M9", 43.742, 176.140], ["M9", 43.742, 182.140], ["M9", 35.409, 170.140], ["M9", 35.409, 176.140], ["M9", 35.409, 182.140], ["M9", 43.742, 220.140], ["M9", 43.742, 226.140], ["M9", 35.409, 220.140], ["M9", 35.409, 226.140], ["M9", 68.741, 1.140], ["M9", 68.741, 7.140], ["M9", 60.408, 1.140], ["M9", 60.408, 7.140], ["M9", 68.741, 45.140], ["M9", 68.741, 51.140], ["M9", 68.741, 57.140], ["M9", 60.408, 45.140], ["M9", 60.408, 51.140], ["M9", 60.408, 57.140], ["M9", 68.741, 95.140], ["M9", 68.741, 101.140], ["M9", 68.741, 107.140], ["M9", 60.408, 95.140], ["M9", 60.408, 101.140], ["M9", 60.408, 107.140], ["M9", 68.741, 145.140], ["M9", 68.741, 151.140], ["M9", 68.741, 157.140], ["M9", 60.408, 145.140], ["M9", 60.408, 151.140], ["M9", 60.408, 157.140], ["M9", 68.741, 195.140], ["M9", 68.741, 201.140], ["M9", 68.741, 207.140], ["M9", 60.408, 195.140], ["M9", 60.408, 201.140], ["M9", 60.408, 207.140], ["M9", 93.740, 20.140], ["M9", 93.740, 26.140], ["M9", 93.740, 32.140], ["M9", 85.407, 20.140], ["M9", 85.407, 26.140], ["M9", 85.407, 32.140], ["M9", 93.740, 70.140], ["M9", 93.740, 76.140], ["M9", 93.740, 82.140], ["M9", 85.407, 70.140], ["M9", 85.407, 76.140], ["M9", 85.407, 82.140], ["M9", 93.740, 120.140], ["M9", 93.740, 126.140], ["M9", 93.740, 132.140], ["M9", 85.407, 120.140], ["M9", 85.407, 126.140], ["M9", 85.407, 132.140], ["M9", 93.740, 170.140], ["M9", 93.740, 176.140], ["M9", 93.740, 182.140], ["M9", 85.407, 170.140], ["M9", 85.407, 176.140], ["M9", 85.407, 182.140], ["M9", 93.740, 220.140], ["M9", 93.740, 226.140], ["M9", 85.407, 220.140], ["M9", 85.407, 226.140], ["M9", 118.739, 1.140], ["M9", 118.739, 7.140], ["M9", 110.406, 1.140], ["M9", 110.406, 7.140], ["M9", 118.739, 45.140], ["M9", 118.739, 51.140], ["M9", 118.739, 57.140], ["M9", 110.406, 45.140], ["M9", 110.406, 51.140], ["M9", 110.406, 57.140], ["M9", 118.739, 95.140], ["M9", 118.739, 101.140], ["M9", 118.739, 107.140], ["M9", 110.406, 95.140], ["M9", 110.406, 101.140], ["M9", 110.406, 107.140], ["M9", 118.739, 145.140], ["M9", 118.739, 151.140], ["M9", 118.739, 157.140], ["M9", 110.406, 145.140], ["M9", 110.406, 151.140], ["M9", 110.406, 157.140], ["M9", 118.739, 195.140], ["M9", 118.739, 201.140], ["M9", 118.739, 207.140], ["M9", 110.406, 195.140], ["M9", 110.406, 201.140], ["M9", 110.406, 207.140], ["M9", 143.738, 20.140], ["M9", 143.738, 26.140], ["M9", 143.738, 32.140], ["M9", 135.405, 20.140], ["M9", 135.405, 26.140], ["M9", 135.405, 32.140], ["M9", 143.738, 70.140], ["M9", 143.738, 76.140], ["M9", 143.738, 82.140], ["M9", 135.405, 70.140], ["M9", 135.405, 76.140], ["M9", 135.405, 82.140], ["M9", 143.738, 120.140], ["M9", 143.738, 126.140], ["M9", 143.738, 132.140], ["M9", 135.405, 120.140], ["M9", 135.405, 126.140], ["M9", 135.405, 132.140], ["M9", 143.738, 170.140], ["M9", 143.738, 176.140], ["M9", 143.738, 182.140], ["M9", 135.405, 170.140], ["M9", 135.405, 176.140], ["M9", 135.405, 182.140], ["M9", 143.738, 220.140], ["M9", 143.738, 226.140], ["M9", 135.405, 220.140], ["M9", 135.405, 226.140], ["M9", 168.737, 1.140], ["M9", 168.737, 7.140], ["M9", 160.404, 1.140], ["M9", 160.404, 7.140], ["M9", 168.737, 45.140], ["M9", 168.737, 51.140], ["M9", 168.737, 57.140], ["M9", 160.404, 45.140], ["M9", 160.404, 51.140], ["M9", 160.404, 57.140], ["M9", 168.737, 95.140], ["M9", 168.737, 101.140], ["M9", 168.737, 107.140], ["M9", 160.404, 95.140], ["M9", 160.404, 101.140], ["M9", 160.404, 107.140], ["M9", 168.737, 145.140], ["M9", 168.737, 151.140], ["M9", 168.737, 157.140], ["M9", 160.404, 145.140], ["M9", 160.404, 151.140], ["M9", 160.404, 157.140], ["M9", 168.737, 195.140], ["M9", 168.737, 201.140], ["M9", 168.737, 207.140], ["M9", 160.404, 195.140], ["M9", 160.404, 201.140], ["M9", 160.404, 207.140], ["M9", 193.736, 20.140], ["M9", 193.736, 26.140], ["M9", 193.736, 32.140], ["M9", 185.403, 20.140], ["M9", 185.403, 26.140], ["M9", 185.403, 32.140], ["M9", 193.736, 70.140], ["M9", 193.736, 76.140], ["M9", 193.736, 82.140], ["M9", 185.403, 70.140], ["M9", 185.403, 76.140], ["M9", 185.403, 82.140], ["M9", 193.736, 120.140], ["M9", 193.736, 126.140], ["M9", 193.736, 132.140], ["M9", 185.403, 120.140], ["M9", 185.403, 126.140], ["M9", 185.403, 132.140], ["M9", 193.736, 170.140], ["M9", 193.736, 176.140], ["M9", 193.736, 182.140], ["M9", 185.403, 170.140], ["M9", 185.403, 176.140], ["M9", 185.403, 182.140], ["M9", 193.736, 220.140], ["M9", 193.736, 226.140], ["M9", 185.403, 220.140], ["M9", 185.403, 226.140], ["M9", 218.735, 1.140], ["M9", 218.735, 7.140], ["M9", 210.402, 1.140], ["M9", 210.402, 7.140], ["M9", 218.735, 45.140], ["M9", 218.735, 51.140], ["M9", 218.735, 57.140], ["M9", 210.402, 45.140], ["M9", 210.402, 51.140], ["M9", 210.402, 57.140], ["M9", 218.735, 95.140], ["M9", 218.735, 101.140], ["M9", 218.735, 107.140], ["M9", 210.402, 95.140], ["M9", 210.402, 101.140], ["M9", 210.402, 107.140], ["M9", 218.735, 145.140], ["M9", 218.735, 151.140], ["M9", 218.735, 157.140], ["M9", 210.402, 145.140], ["M9", 210.402, 151.140], ["M9", 210.402, 157.140], ["M9", 218.735, 195.140], ["M9", 218.735, 201.140], ["M9", 218.735, 207.140], ["M9", 210.402, 195.140], ["M9", 210.402, 201.140], ["M9", 210.402, 207.140], ["M9", 243.734, 20.140], ["M9", 243.734, 26.140], ["M9", 243.734, 32.140], ["M9", 235.401, 20.140], ["M9", 235.401, 26.140], ["M9", 235.401, 32.140], ["M9", 243.734, 70.140], ["M9", 243.734, 76.140], ["M9", 243.734, 82.140], ["M9", 235.401, 70.140], ["M9", 235.401, 76.140], ["M9", 235.401, 82.140], ["M9", 243.734, 120.140], ["M9", 243.734, 126.140], ["M9", 243.734, 132.140], ["M9", 235.401, 120.140], ["M9", 235.401, 126.140], ["M9", 235.401, 132.140], ["M9", 243.734, 170.140], ["M9", 243.734, 176.140], ["M9", 243.734, 182.140], ["M9", 235.401, 170.140], ["M9", 235.401, 176.140], ["M9", 235.401, 182.140], ["M9", 243.734, 220.140], ["M9", 243.734, 226.140], ["M9", 235.401, 220.140], ["M9", 235.401, 226.140], ["M9", 268.733, 1.140], ["M9", 268.733, 7.140], ["M9", 260.400, 1.140], ["M9", 260.400, 7.140], ["M9", 268.733, 45.140], ["M9", 268.733, 51.140], ["M9", 268.733, 57.140], ["M9", 260.400, 45.140], ["M9", 260.400, 51.140], ["M9", 260.400, 57.140], ["M9", 268.733, 95.140], ["M9", 268.733, 101.140], ["M9", 268.733, 107.140], ["M9", 260.400, 95.140], ["M9", 260.400, 101.140], ["M9", 260.400, 107.140], ["M9", 268.733, 145.140], ["M9", 268.733, 151.140], ["M9", 268.733, 157.140], ["M9", 260.400, 145.140], ["M9", 260.400, 151.140], ["M9", 260.400, 157.140], ["M9", 268.733, 195.140], ["M9", 268.733, 201.140], ["M9", 268.733, 207.140], ["M9", 260.400, 195.140], ["M9", 260.400, 201.140], ["M9", 260.400, 207.140], ["M9", 293.732, 20.140], ["M9", 293.732, 26.140], ["M9", 293.732, 32.140], ["M9", 285.399, 20.140], ["M9", 285.399, 26.140], ["M9", 285.399, 32.140], ["M9", 293.732, 70.140], ["M9", 293.732, 76.140], ["M9", 293.732, 82.140], ["M9", 285.399, 70.140], ["M9", 285.399, 76.140], ["M9", 285.399, 82.140], ["M9", 293.732, 120.140], ["M9", 293.732, 126.140], ["M9", 293.732, 132.140], ["M9", 285.399, 120.140], ["M9", 285.399, 126.140], ["M9", 285.399, 132.140], ["M9", 293.732, 170.140], ["M9", 293.732, 176.140], ["M9", 293.732, 182.140], ["M9", 285.399, 170.140], ["M9", 285.399, 176.140], ["M9", 285.399, 182.140], ["M9", 293.732, 220.140], ["M9", 293.732, 226.140], ["M9", 285.399, 220.140], ["M9", 285.399, 226.140]]
-sources.VSS = [["M9", 14.583, 20.140], ["M9", 14.583, 26.140], ["M9", 14.583, 32.140], ["M9", 6.250, 20.140], ["M9", 6.250, 26.140], ["M9", 6.250, 32.140], ["M9", 14.583, 70.140], ["M9", 14.583, 76.140], ["M9", 14.583, 82.140], ["M9", 6.250, 70.140], ["M9", 6.250, 76.140], ["M9", 6.250, 82.140], ["M9", 14.583, 120.140], ["M9", 14.583, 126.140], ["M9", 14.583, 132.140], ["M9", 6.250, 120.140], ["M9", 6.250, 126.140], ["M9", 6.250, 132.140], ["M9", 14.583, 170.140], ["M9", 14.583, 176.140], ["M9", 14.583, 182.140], ["M9", 6.250, 170.140], ["M9", 6.250, 176.140], ["M9", 6.250, 182.140], ["M9", 14.583, 220.140], ["M9", 14.583, 226.140], ["M9", 6.250, 220.140], ["M9", 6.250, 226.140], ["M9", 39.582, 1.140], ["M9", 39.582, 7.140], ["M9", 31.249, 1.140], ["M9", 31.249, 7.140], ["M9", 39.582, 45.140], ["M9", 39.582, 51.140], ["M9", 39.582, 57.140], ["M9", 31.249, 45.140], ["M9", 31.249, 51.140], ["M9", 31.249, 57.140], ["M9", 39.582, 95.140], ["M9", 39.582, 101.140], ["M9", 39.582, 107.140], ["M9", 31.249, 95.140], ["M9", 31.249, 101.140], ["M9", 31.249, 107.140], ["M9", 39.582, 145.140], ["M9", 39.582, 151.140], ["M9", 39.582, 157.140], ["M9", 31.249, 145.140], ["M9", 31.249, 151.140], ["M9", 31.249, 157.140], ["M9", 39.582, 195.140], ["M9", 39.582, 201.140], ["M9", 39.582, 207.140], ["M9", 31.249, 195.140], ["M9", 31.249, 201.140], ["M9", 31.249, 207.140], ["M9", 64.581, 20.140], ["M9", 64.581, 26.140], ["M9", 64.581, 32.140], ["M9", 56.248, 20.140], ["M9", 56.248, 26.140], ["M9", 56.248, 32.140], ["M9", 64.581, 70.140], ["M9", 64.581, 76.140], ["M9", 64.581, 82.140], ["M9", 56.248, 70.140], ["M9", 56.248, 76.140], ["M9", 56.248, 82.140], ["M9", 64.581, 120.140], ["M9", 64.581, 126.140], ["M9", 64.581, 132.140], ["M9", 56.248, 120.140], ["M9", 56.248, 126.140], ["M9", 56.248, 132.140], ["M9", 64.581, 170.140], ["M9", 64.581, 176.140], ["M9", 64.581, 182.140], ["M9", 56.248, 170.140], ["M9", 56.248, 176.140], ["M9", 56.248, 182.140], ["M9", 64.581, 220.140], ["M9", 64.581, 226.140], ["M9", 56.248, 220.140], ["M9", 56.248, 226.140], ["M9", 89.580, 1.140], ["M9", 89.580, 7.140], ["M9", 81.247, 1.140], ["M9", 81.247, 7.140], ["M9", 89.580, 45.140], ["M9", 89.580, 51.140], ["M9", 89.580, 57.140], ["M9", 81.247, 45.140], ["M9", 81.247, 51.140], ["M9", 81.247, 57.140], ["M9", 89.580, 95.140], ["M9", 89.580, 101.140], ["M9", 89.580, 107.140], ["M9", 81.247, 95.140], ["M9", 81.247, 101.140], ["M9", 81.247, 107.140], ["M9", 89.580, 145.140], ["M9", 89.580, 151.140], ["M9", 89.580, 157.140], ["M9", 81.247, 145.140], ["M9", 81.247, 151.140], ["M9", 81.247, 157.140], ["M9", 89.580, 195.140], ["M9", 89.580, 201.140], ["M9", 89.580, 207.140], ["M9", 81.247, 195.140], ["M9", 81.247, 201.140], ["M9", 81.247, 207.140], ["M9", 114.579, 20.140], ["M9", 114.579, 26.140], ["M9", 114.579, 32.140], ["M9", 106.246, 20.140], ["M9", 106.246, 26.140], ["M9", 106.246, 32.140], ["M9", 114.579, 70.140], ["M9", 114.579, 76.140], ["M9", 114.579, 82.140], ["M9", 106.246, 70.140], ["M9", 106.246, 76.140], ["M9", 106.246, 82.140], ["M9", 114.579, 120.140], ["M9", 114.579, 126.140], ["M9", 114.579, 132.140], ["M9", 106.246, 120.140], ["M9", 106.246, 126.140], ["M9", 106.246, 132.140], ["M9", 114.579, 170.140], ["M9", 114.579, 176.140], ["M9", 114.579, 182.140], ["M9", 106.246, 170.140], ["M9", 106.246, 176.140], ["M9", 106.246, 182.140], ["M9", 114.579, 220.140], ["M9", 114.579, 226.140], ["M9", 106.246, 220.140], ["M9", 106.246, 226.140], ["M9", 139.578, 1.140], ["M9", 139.578, 7.140], ["M9", 131.245, 1.140], ["M9", 131.245, 7.140], ["M9", 139.578, 45.140], ["M9", 139.578, 51.140], ["M9", 139.578, 57.140], ["M9", 131.245, 45.140], ["M9", 131.245, 51.140], ["M9", 131.245, 57.140], ["M9", 139.578, 95.140], ["M9", 139.578, 101.140], ["M9", 139.578, 107.140], ["M9", 131.245, 95.140], ["M9", 131.245, 101.140], ["M9", 131.245, 107.140], ["M9", 139.578, 145.140], ["M9", 139.578, 151.140], ["M9", 139.578, 157.140], ["M9", 131.245, 145.140], ["M9", 131.245, 151.140], ["M9", 131.245, 157.140], ["M9", 139.578, 195.140], ["M9", 139.578, 201.140], ["M9", 139.578, 207.140], ["M9", 131.245, 195.140], ["M9", 131.245, 201.140], ["M9", 131.245, 207.140], ["M9", 164.577, 20.140], ["M9", 164.577, 26.140], ["M9", 164.577, 32.140], ["M9", 156.244, 20.140], ["M9", 156.244, 26.140], ["M9", 156.244, 32.140], ["M9", 164.577, 70.140], ["M9", 164.577, 76.140], ["M9", 164.577, 82.140], ["M9", 156.244, 70.140], ["M9", 156.244, 76.140], ["M9", 156.244, 82.140], ["M9", 164.577, 120.140], ["M9", 164.577, 126.140], ["M9", 164.577, 132.140], ["M9", 156.244, 120.140], ["M9", 156.244, 126.140], ["M9", 156.244, 132.140], ["M9", 164.577, 170.140], ["M9", 164.577, 176.140], ["M9", 164.577, 182.140], ["M9", 156.244, 170.140], ["M9", 156.244, 176.140], ["M9", 156.244, 182.140], ["M9", 164.577, 220.140], ["M9", 164.577, 226.140], ["M9", 156.244, 220.140], ["M9", 156.244, 226.140], ["M9", 189.576, 1.140], ["M9", 189.576, 7.140], ["M9", 181.243, 1.140], ["M9", 181.243, 7.140], ["M9", 189.576, 45.140], ["M9", 189.576, 51.140], ["M9", 189.576, 57.140], ["M9", 181.243, 45.140], ["M9", 181.243, 51.140], ["M9", 181.243, 57.140], ["M9", 189.576, 95.140], ["M9", 189.576, 101.140], ["M9", 189.576, 107.140], ["M9", 181.243, 95.140], ["M9", 181.243, 101.140], ["M9", 181.243, 107.140], ["M9", 189.576, 145.140], ["M9", 189.576, 151.140], ["M9", 189.576, 157.140], ["M9", 181.243, 145.140], ["M9", 181.243, 151.140], ["M9", 181.243, 157.140], ["M9", 189.576, 195.140], ["M9", 189.576, 201.140], ["M9", 189.576, 207.140], ["M9", 181.243, 195.140], ["M9", 181.243, 201.140], ["M9", 181.243, 207.140], ["M9", 214.575, 20.140], ["M9", 214.575, 26.140], ["M9", 214.575, 32.140], ["M9", 206.242, 20.140], ["M9", 206.242, 26.140], ["M9", 206.242, 32.140], ["M9", 214.575, 70.140], ["M9", 214.575, 76.140], ["M9", 214.575, 82.140], ["M9", 206.242, 70.140], ["M9", 206.242, 76.140], ["M9", 206.242, 82.140], ["M9", 214.575, 120.140], ["M9", 214.575, 126.140], ["M9", 214.575, 132.140], ["M9", 206.242, 120.140], ["M9", 206.242, 126.140], ["M9", 206.242, 132.140], ["M9", 214.575, 170.140], ["M9", 214.575, 176.140], ["M9", 214.575, 182.140], ["M9", 206.242, 170.140], ["M9", 206.242, 176.140], ["M9", 206.242, 182.140], ["M9", 214.575, 220.140], ["M9", 214.575, 226.140], ["M9", 206.242, 220.140], ["M9", 206.242, 226.140], ["M9", 239.574, 1.140], ["M9", 239.574, 7.140], ["M9", 231.241, 1.140], ["M9", 231.241, 7.140], ["M9", 239.574, 45.140], ["M9", 239.574, 51.140], ["M9", 239.574, 57.140], ["M9", 231.241, 45.140], ["M9", 231.241, 51.140], ["M9", 231.241, 57.140], ["M9", 239.574, 95.140], ["M9", 239.574, 101.140], ["M9", 239.574, 107.140], ["M9", 231.241, 95.140], ["M9", 231.241, 101.140], ["M9", 231.241, 107.140], ["M9", 239.574, 145.140], ["M9", 239.574, 151.140], ["M9", 239.574, 157.140], ["M9", 231.241, 145.140], ["M9", 231.241, 151.140], ["M9", 231.241, 157.140], ["M9", 239.574, 195.140], ["M9", 239.574, 201.140], ["M9", 239.574, 207.140], ["M9", 231.241, 195.140], ["M9", 231.241, 201.140], ["M9", 231.241, 207.140], ["M9", 264.573, 20.140], ["M9", 264.573, 26.140], ["M9", 264.573, 32.140], ["M9", 256.240, 20.140], ["M9", 256.240, 26.140], ["M9", 256.240, 32.140], ["M9", 264.573, 70.140], ["M9", 264.573, 76.140], ["M9", 264.573, 82.140], ["M9", 256.240, 70.140], ["M9", 256.240, 76.140], ["M9", 256.240, 82.140], ["M9", 264.573, 120.140], ["M9", 264.573, 126.140], ["M9", 264.573, 132.140], ["M9", 256.240, 120.140], ["M9", 256.240, 126.140], ["M9", 256.240, 132.140], ["M9", 264.573, 170.140], ["M9", 264.573, 176.140], ["M9", 264.573, 182.140], ["M9", 256.240, 170.140], ["M9", 256.240, 176.140], ["M9", 256.240, 182.140], ["M9", 264.573, 220.140], ["M9", 264.573, 226.140], ["M9", 256.240, 220.140], ["M9", 256.240, 226.140], ["M9", 289.572, 1.140], ["M9", 289.572, 7.140], ["M9", 281.239, 1.140], ["M9", 281.239, 7.140], ["M9", 289.572, 45.140], ["M9", 289.572, 51.140], ["M9", 289.572, 57.140], ["M9", 281.239, 45.140], ["M9", 281.239, 51.140], ["M9", 281.239, 57.140], ["M9", 289.572, 95.140], ["M9", 289.572, 101.140], ["M9", 289.572, 107.140], ["M9", 281.239, 95.140], ["M9", 281.239, 101.140], ["M9", 281.239, 107.140], ["M9", 289.572, 145.140], ["M9", 289.572, 151.140], ["M9", 289.572, 157.140], ["M9", 281.239, 145.140], ["M9", 281.239, 151.140], ["M9", 281.239, 157.140], ["M9", 289.572, 195.140], ["M9", 289.572, 201.140], ["M9", 289.572, 207.140], ["M9", 281.239, 195.140], ["M9", 281.239, 201.140], ["M9", 281.239, 207.140]]
+sources.VDD = [["M9", 18.743, 34.380], ["M9", 18.743, 40.380], ["M9", 18.743, 46.380], ["M9", 10.410, 34.380], ["M9", 10.410, 40.380], ["M9", 10.410, 46.380], ["M9", 18.743, 84.380], ["M9", 18.743, 90.380], ["M9", 18.743, 96.380], ["M9", 10.410, 84.380], ["M9", 10.410, 90.380], ["M9", 10.410, 96.380], ["M9", 18.743, 134.380], ["M9", 18.743, 140.380], ["M9", 18.743, 146.380], ["M9", 10.410, 134.380], ["M9", 10.410, 140.380], ["M9", 10.410, 146.380], ["M9", 18.743, 184.380], ["M9", 18.743, 190.380], ["M9", 18.743, 196.380], ["M9", 10.410, 184.380], ["M9", 10.410, 190.380], ["M9", 10.410, 196.380], ["M9", 43.742, 9.380], ["M9", 43.742, 15.380], ["M9", 43.742, 21.380], ["M9", 35.409, 9.380], ["M9", 35.409, 15.380], ["M9", 35.409, 21.380], ["M9", 43.742, 59.380], ["M9", 43.742, 65.380], ["M9", 43.742, 71.380], ["M9", 35.409, 59.380], ["M9", 35.409, 65.380], ["M9", 35.409, 71.380], ["M9", 43.742, 109.380], ["M9", 43.742, 115.380], ["M9", 43.742, 121.380], ["M9", 35.409, 109.380], ["M9", 35.409, 115.380], ["M9", 35.409, 121.380], ["M9", 43.742, 159.380], ["M9", 43.742, 165.380], ["M9", 43.742, 171.380], ["M9", 35.409, 159.380], ["M9", 35.409, 165.380], ["M9", 35.409, 171.380], ["M9", 68.741, 34.380], ["M9", 68.741, 40.380], ["M9", 68.741, 46.380], ["M9", 60.408, 34.380], ["M9", 60.408, 40.380], ["M9", 60.408, 46.380], ["M9", 68.741, 84.380], ["M9", 68.741, 90.380], ["M9", 68.741, 96.380], ["M9", 60.408, 84.380], ["M9", 60.408, 90.380], ["M9", 60.408, 96.380], ["M9", 68.741, 134.380], ["M9", 68.741, 140.380], ["M9", 68.741, 146.380], ["M9", 60.408, 134.380], ["M9", 60.408, 140.380], ["M9", 60.408, 146.380], ["M9", 68.741, 184.380], ["M9", 68.741, 190.380], ["M9", 68.741, 196.380], ["M9", 60.408, 184.380], ["M9", 60.408, 190.380], ["M9", 60.408, 196.380], ["M9", 93.740, 9.380], ["M9", 93.740, 15.380], ["M9", 93.740, 21.380], ["M9", 85.407, 9.380], ["M9", 85.407, 15.380], ["M9", 85.407, 21.380], ["M9", 93.740, 59.380], ["M9", 93.740, 65.380], ["M9", 93.740, 71.380], ["M9", 85.407, 59.380], ["M9", 85.407, 65.380], ["M9", 85.407, 71.380], ["M9", 93.740, 109.380], ["M9", 93.740, 115.380], ["M9", 93.740, 121.380], ["M9", 85.407, 109.380], ["M9", 85.407, 115.380], ["M9", 85.407, 121.380], ["M9", 93.740, 159.380], ["M9", 93.740, 165.380], ["M9", 93.740, 171.380], ["M9", 85.407, 159.380], ["M9", 85.407, 165.380], ["M9", 85.407, 171.380], ["M9", 118.739, 34.380], ["M9", 118.739, 40.380], ["M9", 118.739, 46.380], ["M9", 110.406, 34.380], ["M9", 110.406, 40.380], ["M9", 110.406, 46.380], ["M9", 118.739, 84.380], ["M9", 118.739, 90.380], ["M9", 118.739, 96.380], ["M9", 110.406, 84.380], ["M9", 110.406, 90.380], ["M9", 110.406, 96.380], ["M9", 118.739, 134.380], ["M9", 118.739, 140.380], ["M9", 118.739, 146.380], ["M9", 110.406, 134.380], ["M9", 110.406, 140.380], ["M9", 110.406, 146.380], ["M9", 118.739, 184.380], ["M9", 118.739, 190.380], ["M9", 118.739, 196.380], ["M9", 110.406, 184.380], ["M9", 110.406, 190.380], ["M9", 110.406, 196.380], ["M9", 143.738, 9.380], ["M9", 143.738, 15.380], ["M9", 143.738, 21.380], ["M9", 135.405, 9.380], ["M9", 135.405, 15.380], ["M9", 135.405, 21.380], ["M9", 143.738, 59.380], ["M9", 143.738, 65.380], ["M9", 143.738, 71.380], ["M9", 135.405, 59.380], ["M9", 135.405, 65.380], ["M9", 135.405, 71.380], ["M9", 143.738, 109.380], ["M9", 143.738, 115.380], ["M9", 143.738, 121.380], ["M9", 135.405, 109.380], ["M9", 135.405, 115.380], ["M9", 135.405, 121.380], ["M9", 143.738, 159.380], ["M9", 143.738, 165.380], ["M9", 143.738, 171.380], ["M9", 135.405, 159.380], ["M9", 135.405, 165.380], ["M9", 135.405, 171.380], ["M9", 168.737, 34.380], ["M9", 168.737, 40.380], ["M9", 168.737, 46.380], ["M9", 160.404, 34.380], ["M9", 160.404, 40.380], ["M9", 160.404, 46.380], ["M9", 168.737, 84.380], ["M9", 168.737, 90.380], ["M9", 168.737, 96.380], ["M9", 160.404, 84.380], ["M9", 160.404, 90.380], ["M9", 160.404, 96.380], ["M9", 168.737, 134.380], ["M9", 168.737, 140.380], ["M9", 168.737, 146.380], ["M9", 160.404, 134.380], ["M9", 160.404, 140.380], ["M9", 160.404, 146.380], ["M9", 168.737, 184.380], ["M9", 168.737, 190.380], ["M9", 168.737, 196.380], ["M9", 160.404, 184.380], ["M9", 160.404, 190.380], ["M9", 160.404, 196.380], ["M9", 193.736, 9.380], ["M9", 193.736, 15.380], ["M9", 193.736, 21.380], ["M9", 185.403, 9.380], ["M9", 185.403, 15.380], ["M9", 185.403, 21.380], ["M9", 193.736, 59.380], ["M9", 193.736, 65.380], ["M9", 193.736, 71.380], ["M9", 185.403, 59.380], ["M9", 185.403, 65.380], ["M9", 185.403, 71.380], ["M9", 193.736, 109.380], ["M9", 193.736, 115.380], ["M9", 193.736, 121.380], ["M9", 185.403, 109.380], ["M9", 185.403, 115.380], ["M9", 185.403, 121.380], ["M9", 193.736, 159.380], ["M9", 193.736, 165.380], ["M9", 193.736, 171.380], ["M9", 185.403, 159.380], ["M9", 185.403, 165.380], ["M9", 185.403, 171.380], ["M9", 218.735, 34.380], ["M9", 218.735, 40.380], ["M9", 218.735, 46.380], ["M9", 210.402, 34.380], ["M9", 210.402, 40.380], ["M9", 210.402, 46.380], ["M9", 218.735, 84.380], ["M9", 218.735, 90.380], ["M9", 218.735, 96.380], ["M9", 210.402, 84.380], ["M9", 210.402, 90.380], ["M9", 210.402, 96.380], ["M9", 218.735, 134.380], ["M9", 218.735, 140.380], ["M9", 218.735, 146.380], ["M9", 210.402, 134.380], ["M9", 210.402, 140.380], ["M9", 210.402, 146.380], ["M9", 218.735, 184.380], ["M9", 218.735, 190.380], ["M9", 218.735, 196.380], ["M9", 210.402, 184.380], ["M9", 210.402, 190.380], ["M9", 210.402, 196.380], ["M9", 243.734, 9.380], ["M9", 243.734, 15.380], ["M9", 243.734, 21.380], ["M9", 235.401, 9.380], ["M9", 235.401, 15.380], ["M9", 235.401, 21.380], ["M9", 243.734, 59.380], ["M9", 243.734, 65.380], ["M9", 243.734, 71.380], ["M9", 235.401, 59.380], ["M9", 235.401, 65.380], ["M9", 235.401, 71.380], ["M9", 243.734, 109.380], ["M9", 243.734, 115.380], ["M9", 243.734, 121.380], ["M9", 235.401, 109.380], ["M9", 235.401, 115.380], ["M9", 235.401, 121.380], ["M9", 243.734, 159.380], ["M9", 243.734, 165.380], ["M9", 243.734, 171.380], ["M9", 235.401, 159.380], ["M9", 235.401, 165.380], ["M9", 235.401, 171.380], ["M9", 268.733, 34.380], ["M9", 268.733, 40.380], ["M9", 268.733, 46.380], ["M9", 260.400, 34.380], ["M9", 260.400, 40.380], ["M9", 260.400, 46.380], ["M9", 268.733, 84.380], ["M9", 268.733, 90.380], ["M9", 268.733, 96.380], ["M9", 260.400, 84.380], ["M9", 260.400, 90.380], ["M9", 260.400, 96.380], ["M9", 268.733, 134.380], ["M9", 268.733, 140.380], ["M9", 268.733, 146.380], ["M9", 260.400, 134.380], ["M9", 260.400, 140.380], ["M9", 260.400, 146.380], ["M9", 268.733, 184.380], ["M9", 268.733, 190.380], ["M9", 268.733, 196.380], ["M9", 260.400, 184.380], ["M9", 260.400, 190.380], ["M9", 260.400, 196.380], ["M9", 293.732, 9.380], ["M9", 293.732, 15.380], ["M9", 293.732, 21.380], ["M9", 285.399, 9.380], ["M9", 285.399, 15.380], ["M9", 285.399, 21.380], ["M9", 293.732, 59.380], ["M9", 293.732, 65.380], ["M9", 293.732, 71.380], ["M9", 285.399, 59.380], ["M9", 285.399, 65.380], ["M9", 285.399, 71.380], ["M9", 293.732, 109.380], ["M9", 293.732, 115.380], ["M9", 293.732, 121.380], ["M9", 285.399, 109.380], ["M9", 285.399, 115.380], ["M9", 285.399, 121.380], ["M9", 293.732, 159.380], ["M9", 293.732, 165.380], ["M9", 293.732, 171.380], ["M9", 285.399, 159.380], ["M9", 285.399, 165.380], ["M9", 285.399, 171.380], ["M9", 318.731, 34.380], ["M9", 318.731, 40.380], ["M9", 318.731, 46.380], ["M9", 310.398, 34.380], ["M9", 310.398, 40.380], ["M9", 310.398, 46.380], ["M9", 318.731, 84.380], ["M9", 318.731, 90.380], ["M9", 318.731, 96.380], ["M9", 310.398, 84.380], ["M9", 310.398, 90.380], ["M9", 310.398, 96.380], ["M9", 318.731, 134.380], ["M9", 318.731, 140.380], ["M9", 318.731, 146.380], ["M9", 310.398, 134.380], ["M9", 310.398, 140.380], ["M9", 310.398, 146.380], ["M9", 318.731, 184.380], ["M9", 318.731, 190.380], ["M9", 318.731, 196.380], ["M9", 310.398, 184.380], ["M9", 310.398, 190.380], ["M9", 310.398, 196.380]]
+sources.VSS = [["M9", 14.583, 9.380], ["M9", 14.583, 15.380], ["M9", 14.583, 21.380], ["M9", 6.250, 9.380], ["M9", 6.250, 15.380], ["M9", 6.250, 21.380], ["M9", 14.583, 59.380], ["M9", 14.583, 65.380], ["M9", 14.583, 71.380], ["M9", 6.250, 59.380], ["M9", 6.250, 65.380], ["M9", 6.250, 71.380], ["M9", 14.583, 109.380], ["M9", 14.583, 115.380], ["M9", 14.583, 121.380], ["M9", 6.250, 109.380], ["M9", 6.250, 115.380], ["M9", 6.250, 121.380], ["M9", 14.583, 159.380], ["M9", 14.583, 165.380], ["M9", 14.583, 171.380], ["M9", 6.250, 159.380], ["M9", 6.250, 165.380], ["M9", 6.250, 171.380], ["M9", 39.582, 34.380], ["M9", 39.582, 40.380], ["M9", 39.582, 46.380], ["M9", 31.249, 34.380], ["M9", 31.249, 40.380], ["M9", 31.249, 46.380], ["M9", 39.582, 84.380], ["M9", 39.582, 90.380], ["M9", 39.582, 96.380], ["M9", 31.249, 84.380], ["M9", 31.249, 90.380], ["M9", 31.249, 96.380], ["M9", 39.582, 134.380], ["M9", 39.582, 140.380], ["M9", 39.582, 146.380], ["M9", 31.249, 134.380], ["M9", 31.249, 140.380], ["M9", 31.249, 146.380], ["M9", 39.582, 184.380], ["M9", 39.582, 190.380], ["M9", 39.582, 196.380], ["M9", 31.249, 184.380], ["M9", 31.249, 190.380], ["M9", 31.249, 196.380], ["M9", 64.581, 9.380], ["M9", 64.581, 15.380], ["M9", 64.581, 21.380], ["M9", 56.248, 9.380], ["M9", 56.248, 15.380], ["M9", 56.248, 21.380], ["M9", 64.581, 59.380], ["M9", 64.581, 65.380], ["M9", 64.581, 71.380], ["M9", 56.248, 59.380], ["M9", 56.248, 65.380], ["M9", 56.248, 71.380], ["M9", 64.581, 109.380], ["M9", 64.581, 115.380], ["M9", 64.581, 121.380], ["M9", 56.248, 109.380], ["M9", 56.248, 115.380], ["M9", 56.248, 121.380], ["M9", 64.581, 159.380], ["M9", 64.581, 165.380], ["M9", 64.581, 171.380], ["M9", 56.248, 159.380], ["M9", 56.248, 165.380], ["M9", 56.248, 171.380], ["M9", 89.580, 34.380], ["M9", 89.580, 40.380], ["M9", 89.580, 46.380], ["M9", 81.247, 34.380], ["M9", 81.247, 40.380], ["M9", 81.247, 46.380], ["M9", 89.580, 84.380], ["M9", 89.580, 90.380], ["M9", 89.580, 96.380], ["M9", 81.247, 84.380], ["M9", 81.247, 90.380], ["M9", 81.247, 96.380], ["M9", 89.580, 134.380], ["M9", 89.580, 140.380], ["M9", 89.580, 146.380], ["M9", 81.247, 134.380], ["M9", 81.247, 140.380], ["M9", 81.247, 146.380], ["M9", 89.580, 184.380], ["M9", 89.580, 190.380], ["M9", 89.580, 196.380], ["M9", 81.247, 184.380], ["M9", 81.247, 190.380], ["M9", 81.247, 196.380], ["M9", 114.579, 9.380], ["M9", 114.579, 15.380], ["M9", 114.579, 21.380], ["M9", 106.246, 9.380], ["M9", 106.246, 15.380], ["M9", 106.246, 21.380], ["M9", 114.579, 59.380], ["M9", 114.579, 65.380], ["M9", 114.579, 71.380], ["M9", 106.246, 59.380], ["M9", 106.246, 65.380], ["M9", 106.246, 71.380], ["M9", 114.579, 109.380], ["M9", 114.579, 115.380], ["M9", 114.579, 121.380], ["M9", 106.246, 109.380], ["M9", 106.246, 115.380], ["M9", 106.246, 121.380], ["M9", 114.579, 159.380], ["M9", 114.579, 165.380], ["M9", 114.579, 171.380], ["M9", 106.246, 159.380], ["M9", 106.246, 165.380], ["M9", 106.246, 171.380], ["M9", 139.578, 34.380], ["M9", 139.578, 40.380], ["M9", 139.578, 46.380], ["M9", 131.245, 34.380], ["M9", 131.245, 40.380], ["M9", 131.245, 46.380], ["M9", 139.578, 84.380], ["M9", 139.578, 90.380], ["M9", 139.578, 96.380], ["M9", 131.245, 84.380], ["M9", 131.245, 90.380], ["M9", 131.245, 96.380], ["M9", 139.578, 134.380], ["M9", 139.578, 140.380], ["M9", 139.578, 146.380], ["M9", 131.245, 134.380], ["M9", 131.245, 140.380], ["M9", 131.245, 146.380], ["M9", 139.578, 184.380], ["M9", 139.578, 190.380], ["M9", 139.578, 196.380], ["M9", 131.245, 184.380], ["M9", 131.245, 190.380], ["M9", 131.245, 196.380], ["M9", 164.577, 9.380], ["M9", 164.577, 15.380], ["M9", 164.577, 21.380], ["M9", 156.244, 9.380], ["M9", 156.244, 15.380], ["M9", 156.244, 21.380], ["M9", 164.577, 59.380], ["M9", 164.577, 65.380], ["M9", 164.577, 71.380], ["M9", 156.244, 59.380], ["M9", 156.244, 65.380], ["M9", 156.244, 71.380], ["M9", 164.577, 109.380], ["M9", 164.577, 115.380], ["M9", 164.577, 121.380], ["M9", 156.244, 109.380], ["M9", 156.244, 115.380], ["M9", 156.244, 121.380], ["M9", 164.577, 159.380], ["M9", 164.577, 165.380], ["M9", 164.577, 171.380], ["M9", 156.244, 159.380], ["M9", 156.244, 165.380], ["M9", 156.244, 171.380], ["M9", 189.576, 34.380], ["M9", 189.576, 40.380], ["M9", 189.576, 46.380], ["M9", 181.243, 34.380], ["M9", 181.243, 40.380], ["M9", 181.243, 46.380], ["M9", 189.576, 84.380], ["M9", 189.576, 90.380], ["M9", 189.576, 96.380], ["M9", 181.243, 84.380], ["M9", 181.243, 90.380], ["M9", 181.243, 96.380], ["M9", 189.576, 134.380], ["M9", 189.576, 140.380], ["M9", 189.576, 146.380], ["M9", 181.243, 134.380], ["M9", 181.243, 140.380], ["M9", 181.243, 146.380], ["M9", 189.576, 184.380], ["M9", 189.576, 190.380], ["M9", 189.576, 196.380], ["M9", 181.243, 184.380], ["M9", 181.243, 190.380], ["M9", 181.243, 196.380], ["M9", 214.575, 9.380], ["M9", 214.575, 15.380], ["M9", 214.575, 21.380], ["M9", 206.242, 9.380], ["M9", 206.242, 15.380], ["M9", 206.242, 21.380], ["M9", 214.575, 59.380], ["M9", 214.575, 65.380], ["M9", 214.575, 71.380], ["M9", 206.242, 59.380], ["M9", 206.242, 65.380], ["M9", 206.242, 71.380], ["M9", 214.575, 109.380], ["M9", 214.575, 115.380], ["M9", 214.575, 121.380], ["M9", 206.242, 109.380], ["M9", 206.242, 115.380], ["M9", 206.242, 121.380], ["M9", 214.575, 159.380], ["M9", 214.575, 165.380], ["M9", 214.575, 171.380], ["M9", 206.242, 159.380], ["M9", 206.242, 165.380], ["M9", 206.242, 171.380], ["M9", 239.574, 34.380], ["M9", 239.574, 40.380], ["M9", 239.574, 46.380], ["M9", 231.241, 34.380], ["M9", 231.241, 40.380], ["M9", 231.241, 46.380], ["M9", 239.574, 84.380], ["M9", 239.574, 90.380], ["M9", 239.574, 96.380], ["M9", 231.241, 84.380], ["M9", 231.241, 90.380], ["M9", 231.241, 96.380], ["M9", 239.574, 134.380], ["M9", 239.574, 140.380], ["M9", 239.574, 146.380], ["M9", 231.241, 134.380], ["M9", 231.241, 140.380], ["M9", 231.241, 146.380], ["M9", 239.574, 184.380], ["M9", 239.574, 190.380], ["M9", 239.574, 196.380], ["M9", 231.241, 184.380], ["M9", 231.241, 190.380], ["M9", 231.241, 196.380], ["M9", 264.573, 9.380], ["M9", 264.573, 15.380], ["M9", 264.573, 21.380], ["M9", 256.240, 9.380], ["M9", 256.240, 15.380], ["M9", 256.240, 21.380], ["M9", 264.573, 59.380], ["M9", 264.573, 65.380], ["M9", 264.573, 71.380], ["M9", 256.240, 59.380], ["M9", 256.240, 65.380], ["M9", 256.240, 71.380], ["M9", 264.573, 109.380], ["M9", 264.573, 115.380], ["M9", 264.573, 121.380], ["M9", 256.240, 109.380], ["M9", 256.240, 115.380], ["M9", 256.240, 121.380], ["M9", 264.573, 159.380], ["M9", 264.573, 165.380], ["M9", 264.573, 171.380], ["M9", 256.240, 159.380], ["M9", 256.240, 165.380], ["M9", 256.240, 171.380], ["M9", 289.572, 34.380], ["M9", 289.572, 40.380], ["M9", 289.572, 46.380], ["M9", 281.239, 34.380], ["M9", 281.239, 40.380], ["M9", 281.239, 46.380], ["M9", 289.572, 84.380], ["M9", 289.572, 90.380], ["M9", 289.572, 96.380], ["M9", 281.239, 84.380], ["M9", 281.239, 90.380], ["M9", 281.239, 96.380], ["M9", 289.572, 134.380], ["M9", 289.572, 140.380], ["M9", 289.572, 146.380], ["M9", 281.239, 134.380], ["M9", 281.239, 140.380], ["M9", 281.239, 146.380], ["M9", 289.572, 184.380], ["M9", 289.572, 190.380], ["M9", 289.572, 196.380], ["M9", 281.239, 184.380], ["M9", 281.239, 190.380], ["M9", 281.239, 196.380], ["M9", 314.571, 9.380], ["M9", 314.571, 15.380], ["M9", 314.571, 21.380], ["M9", 306.238, 9.380], ["M9", 306.238, 15.380], ["M9", 306.238, 21.380], ["M9", 314.571, 59.380], ["M9", 314.571, 65.380], ["M9", 314.571, 71.380], ["M9", 306.238, 59.380], ["M9", 306.238, 65.380], ["M9", 306.238, 71.380], ["M9", 314.571, 109.380], ["M9", 314.571, 115.380], ["M9", 314.571, 121.380], ["M9", 306.238, 109.380], ["M9", 306.238, 115.380], ["M9", 306.238, 121.380], ["M9", 314.571, 159.380], ["M9", 314.571, 165.380], ["M9", 314.571, 171.380], ["M9", 306.238, 159.380], ["M9", 306.238, 165.380], ["M9", 306.238, 171.380]]
 
 [[crossing]]
 scheme = "synchroniser"
