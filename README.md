@@ -1,0 +1,77 @@
+# Jaeger-QCU
+
+Jaeger-QCU is the quad compaction unit of a shader cluster's front end. It
+takes 2 x 2 pixel quads from the rasterizer, packs their pixels into 16-lane
+warps for the cluster's four shader cores, and returns the shaded quads to the
+blender in primitive order. It is built in ASAP7 at 1.0 GHz as a top level
+(`qcu_top`), one hub partition (`qcu_hub`) and four copies of the slice
+partition (`qcu_slice`), with 30 SRAM macros.
+
+![placed top level](runs/qcu_top_small.png)
+
+The design is **not signed off**. Every level has been placed; no level has
+been through its clock tree, routing or a full `signoff` run yet.
+
+## Targets and results
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup met at placement at every level: slice +80.6 ps, hub +257.2 ps, top +66.1 ps worst slack (ideal clocks, stand-in partition views at the top) | `make slice-report`, `hub-report`, `top-report` | `f545b5b`, `7d95bba` |
+| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` under `signoff --only bench` | `219a370` |
+| quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | top bench `test=workload` | `219a370` |
+| write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs | `219a370` |
+| slice cells | about 22,000 | 22,843 after synthesis, window depth 8 | `make slice-synth` | `219a370` |
+| hub cells | about 18,000 | 4,110 after synthesis | `make hub-synth` | `be7d646` |
+| top cells of its own | about 13,000 | 15,700 after synthesis with ten macro instances | `make top-synth` | `7d95bba` |
+| top outline | 1.6:1 | 329.20 x 205.76 um, 1.600:1 | `make top-place` | `7d95bba` |
+| utilization | 54% slice, 56% hub | 48.8% and 53.8% after placement | `make slice-check`, `hub-check` | `f545b5b` |
+| SLVT share | at most 28% of cells | 0% at every level after placement | placement reports | `7d95bba` |
+| mutants | 26 of 30, 14 of 20 in control | slice 29/17, hub 30/17, top 26/19 | `signoff --only mutants` | `645ec22` |
+| coverage | 90% of lines and branches | slice 100/99.2%, hub 100/100%, top 98.6/97.8% | `signoff --only coverage` | `645ec22` |
+| insertion delay, skew | at most 600 ps and 100 ps | not measured | | |
+| static IR drop | 3% per rail | not measured | | |
+| setup and hold at SS and FF with extracted parasitics | no negative slack | not measured | | |
+| DRC, LVS | clean | not run | | |
+
+## Layout
+
+| level | outline | macros | placed |
+|---|---|---|---|
+| `qcu_slice` | 154.60 x 69.66 um | six `fakeregfile_64x64` | [picture](runs/qcu_slice_place.png) |
+| `qcu_hub` | 66.26 x 46.44 um | one `fakeram_256x64` | [picture](runs/qcu_hub_place.png) |
+| `qcu_top` | 329.20 x 205.76 um | five `fakeregfile_128x64`, four slices, the hub | [picture](runs/qcu_top_place.png) |
+
+## Building
+
+The project needs the machine's installed tools: OpenROAD-flow-scripts at
+`$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout, Python 3 and the sign-off command
+`signoff`, which is the project's sign-off and is required.
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: runs `make ci` |
+| `make ci` | `scripts/ci.sh`: lock, bench and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, and `signoff --early` on every level |
+| `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
+| `make slice-cts`, `slice-finish` | clock tree, and routing to GDS, of a partition |
+
+Build results go to `build/`, which is not committed.
+
+## Documents
+
+The specification is in `doc/` (reStructuredText, `doc/index.rst` first). The
+run records are in `runs/`, with the table of runs in `runs/index.rst`.
+
+## Open
+
+- Clock trees, routing, GDS and hand-off views at every level, and a full
+  `signoff` run at each, are not done.
+- The top is placed against stand-in partition views, not abstracts of the
+  routed partitions.
+- The hub is about a quarter of its estimated size, so its outline is much
+  smaller than planned.
+- The top-level `quad_out_rate` goal counts quads per cycle without a
+  primitive record, as the requirement's "apart from primitive records" reads;
+  the figure over all cycles of the same run is 0.9767.
+- Scan shift simulation, the four-state reset simulation and flat timing
+  across the levels are not written yet.
