@@ -42,7 +42,8 @@ named here has been run yet.
        the output either loses a quad when the blender stalls or runs at half
        rate.
      - A valid or ready input may drive its own stage's load enables through
-       one gate level. The output stage holds three entries.
+       one gate level. The reorder buffer read is decided from registers
+       alone, and the output stage holds five entries to cover that loop.
      - top bench ``test=stalls``, with single-cycle stalls, and
        ``test=workload`` at full rate
    * - DR-4

@@ -38,10 +38,10 @@ Module hierarchy
      - four ``qcu_top_merge_buffer`` instances and the round-robin arbiter
    * - ``u_rob``
      - ``qcu_top_rob``
-     - slot valid bits, five ``qcu_rf_128x64`` banks, the in-order read
+     - slot valid bits, five ``qcu_rf_128x64`` banks, the in-order read and the read register
    * - ``u_output``
      - ``qcu_top_output``
-     - three-entry output stage driving ``blend_``
+     - five-entry output stage driving ``blend_``
    * - ``u_apb``
      - ``qcu_top_apb``
      - APB-domain registers and the request side of the crossing
@@ -138,9 +138,11 @@ quad in bits 279:0 of the 320-bit entry, the rest zero) and sets the valid
 bit. A quad whose slot is already valid is dropped and pulses ``rob_double``.
 
 The read side keeps a head pointer. A read is issued when the head slot is
-valid and the output stage has room for it. The valid bit is cleared and
-``rob_retire`` is pulsed one edge after the issue, from the registered read
-enable.
+valid and the output stage has a free entry for it, as described under Output
+stage. The valid bit is cleared and ``rob_retire`` is pulsed one edge after the
+issue, from the registered read enable. The bank outputs go straight into the
+read register (``read_quad``), which is loaded one edge after the banks sample
+the address and drives the output stage.
 
 .. list-table:: Path from a slice to the blender
    :header-rows: 1
@@ -156,30 +158,97 @@ enable.
    * - 3
      - bank write enable, address and data, slot valid bit, ``rob_double``
    * - 4
-     - bank write at the macros, and the earliest read issue of that slot
+     - bank write at the macros, and the earliest read issue of that slot (read enable and address)
    * - 5
      - bank read at the macros, ``rob_retire``, slot valid bit cleared
    * - 6
+     - read register
+   * - 7
      - output stage entry 0, ``blend_valid``
 
 Output stage
 ~~~~~~~~~~~~
 
-The output stage holds three entries, kept packed toward the port. Entry 0
-drives ``blend_valid`` and ``blend_data``. A read result is loaded straight
-from the bank outputs into the lowest entry that is free after the transfer
-of that edge, through a two-way select in front of entries 0 and 1.
-``blend_ready`` drives the entry load enables, the valid bits of the stage
-and the read issue, each through one gate level.
+The output stage holds five entries. Entry 0 drives ``blend_valid`` and
+``blend_data``, and a four-entry buffer stands behind it. Every read result is
+written from the read register into the next buffer entry in turn. Entry 0 is
+loaded at every edge at which it is empty or ``blend_ready`` is high, from the
+oldest buffered quad, or from the read register when the buffer is empty. In
+steady flow each quad therefore moves from the read register straight into
+entry 0, and its buffer entry is released at the next edge.
 
-A read lands two edges after it is issued. The issue rule counts the held
-entries and the two read pipeline stages (``pending``, 0 to 5) and issues when
-``pending`` is at most 2, or when it is 3 and entry 0 is transferred at this
-edge. In steady flow entry 0 and two reads in flight give a ``pending`` of 3,
-so the transfer of the current cycle lets the next read issue, and one quad
-leaves every cycle. When ``blend_ready`` falls, the reads already issued still
-find free entries, so no quad is lost or repeated. ``QUADS_OUT`` counts
-``blend_valid`` AND ``blend_ready`` from a register.
+``blend_ready`` drives the clock gate enable of entry 0 and the next value of
+``blend_valid``, each through one gate level, and it is sampled into
+``last_ready`` with no logic in front. Nothing else in the stage or in the
+reorder buffer sees it. The buffer learns one edge late that entry 0 took its
+oldest quad, from ``last_ready`` and ``last_valid`` (the previous
+``blend_valid``), and only then moves its read pointer and clears the entry's
+valid bit. The same two registers give ``blend_transfer``, from which
+``QUADS_OUT`` counts.
+
+.. list-table:: Output stage registers
+   :header-rows: 1
+
+   * - register
+     - reset
+     - loaded
+   * - ``blend_data``
+     - none
+     - when ``blend_ready`` is high or ``blend_valid`` is low
+   * - ``blend_valid``
+     - 0
+     - every edge
+   * - ``last_ready``
+     - none
+     - every edge, from ``blend_ready``
+   * - ``last_valid``
+     - 0
+     - every edge, from ``blend_valid``
+   * - buffer entries 0 to 3
+     - none
+     - from the read register, at the write pointer, when it holds a read
+   * - write and read pointers
+     - buffer entry 0
+     - on a write, and one edge after entry 0 takes a buffered quad
+   * - buffer valid bits
+     - 0
+     - every edge
+
+``last_ready`` has no reset, so that no gate stands between the pin and the
+flop. It is used only together with ``last_valid`` or ``blend_valid``, which
+are 0 in reset.
+
+The issue rule uses registers only. The held entries are ``blend_valid`` plus
+the buffered quads that entry 0 has not taken, and the stage reports the free
+entries to the reorder buffer (``output_space``, 0 to 5). A read is issued when
+the reads in flight (read enable, landing at the banks, read register, 0 to 3)
+are fewer than the free entries. Every read therefore finds an entry even if
+the blender stalls from that cycle on, so no quad is lost or repeated under
+any pattern of ``blend_ready``.
+
+.. list-table:: Output stage loop, from a read issue
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - read issued (read enable and address)
+   * - 1
+     - bank read at the macros
+   * - 2
+     - read register
+   * - 3
+     - entry 0 and ``blend_valid``
+   * - 4
+     - earliest transfer to the blender
+   * - 5
+     - the entry is counted free, and the next read can be issued on it
+
+A free entry that is spent on a read at edge 0 can be spent again at edge 5,
+so one quad a cycle needs five entries (C = R = 5 in the terms of section
+Credit loops). Four entries would carry 0.8 quad a cycle. When ``blend_ready``
+stays low, the reads already issued fill the buffer, and the stage holds at
+most entry 0 and four buffered quads.
 
 Credit loops
 ------------
@@ -210,8 +279,8 @@ loop below has C = R or more.
      - ``ROB_SLOTS`` (128)
      - from the pop to the registered retire pulse at the hub, set by the slices and the shader cores
    * - output stage
-     - 3 entries
-     - a read issued at edge 0 lands at edge 2, and the entry it fills is counted free again in the cycle of its transfer
+     - 5 entries
+     - 5 edges: read issued at edge 0, entry 0 loaded at 3, transfer at 4, counted free for the next issue at 5
 
 The merge loop is full only when the slice spends a returned credit in the
 cycle after it registers the pulse. The hub-to-slice loop leaves the slice six
@@ -361,8 +430,16 @@ Clock gates
      - 1
      - merge register valid
    * - top
-     - output stage entries 0, 1 and 2
-     - 3
-     - ``blend_ready`` OR the entry empty for entries 0 and 1, a read landing for entry 2
+     - read register
+     - 1
+     - a read landing at the banks
+   * - top
+     - output stage buffer entries
+     - 4
+     - read register valid AND write select
+   * - top
+     - output stage entry 0
+     - 1
+     - ``blend_ready`` OR ``blend_valid`` low
 
 Every gate is a ``qcu_clock_gate`` with ``scan_en`` on its test enable.

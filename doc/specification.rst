@@ -131,7 +131,7 @@ which returns the slot to its pool.
        check
    * - top
      - output stage
-     - three entries in front of ``blend_``
+     - five entries in front of ``blend_``
    * - top
      - control
      - APB registers in the ``apb_pclk`` domain, crossings to the core
@@ -305,13 +305,16 @@ The slice sends quads to the merge on ``MERGE_DEPTH`` (4) credits, over a
 four-cycle loop, so one slice alone can send one quad a cycle. The merge
 writes one quad a cycle into the reorder buffer, which matches the input rate.
 
-The reorder buffer reads its head entry once it is valid. A read loads the
-address register at one edge, the banks sample it at the next, and their data
-is registered into the output stage at the edge after that. ``blend_ready``
-drives the output stage's load enables through one gate level, so an entry is
-freed at the edge of the transfer. An entry freed at edge j starts a read at
-edge j+1, which fills it at edge j+3. Three entries cover those three cycles,
-and the output keeps one quad a cycle under any pattern of ``blend_ready``.
+The reorder buffer reads its head entry once it is valid and the output
+stage reports room for it. The read decision uses registers alone, so
+``blend_ready`` reaches only the output stage's first entry and valid bit,
+through one gate level. A read loads the address register at one edge, the
+banks sample it at the next, their data goes straight into a read register at
+the edge after that, and the first output entry is loaded one edge later. The
+earliest transfer is one edge after that, and the freed entry is counted as
+free through registers at the fifth edge after the read was issued. Five
+entries therefore cover the loop, and the output keeps one quad a cycle under
+any pattern of ``blend_ready``. Four would give four quads in five cycles.
 
 Quads in flight
 ~~~~~~~~~~~~~~~

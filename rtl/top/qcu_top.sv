@@ -290,24 +290,23 @@ module qcu_top
   );
 
   // reorder buffer
-  logic [2:0]       output_held;
-  logic             landing;
+  logic [2:0]       output_space;
+  logic             read_valid;
   logic [OUT_W-1:0] read_quad;
   logic             rob_double;
 
   qcu_top_rob u_rob (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .merge_valid(merge_valid),
-    .merge_slot (merge_slot),
-    .merge_quad (merge_quad),
-    .output_held(output_held),
-    .blend_ready(blend_ready),
-    .landing    (landing),
-    .read_quad  (read_quad),
-    .rob_retire (rob_retire),
-    .rob_double (rob_double)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .merge_valid (merge_valid),
+    .merge_slot  (merge_slot),
+    .merge_quad  (merge_quad),
+    .output_space(output_space),
+    .read_valid  (read_valid),
+    .read_quad   (read_quad),
+    .rob_retire  (rob_retire),
+    .rob_double  (rob_double)
   );
 
   // output
@@ -317,9 +316,9 @@ module qcu_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .landing       (landing),
+    .read_valid    (read_valid),
     .read_quad     (read_quad),
-    .held          (output_held),
+    .space         (output_space),
     .blend_valid   (blend_valid),
     .blend_ready   (blend_ready),
     .blend_data    (blend_data),

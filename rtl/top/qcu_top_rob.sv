@@ -9,9 +9,8 @@ module qcu_top_rob
   input  logic [SLOT_W-1:0] merge_slot,
   input  logic [OUT_W-1:0]  merge_quad,
 
-  input  logic [2:0]        output_held,
-  input  logic              blend_ready,
-  output logic              landing,
+  input  logic [2:0]        output_space,
+  output logic              read_valid,
   output logic [OUT_W-1:0]  read_quad,
 
   output logic              rob_retire,
@@ -65,28 +64,23 @@ module qcu_top_rob
   logic              head_valid;
   logic              read_enable;
   logic [SLOT_W-1:0] read_address;
-  logic [2:0]        pending;
-  logic              room;
-  logic              room_on_transfer;
+  logic              landing;
+  logic [1:0]        in_flight;
   logic              issue;
 
   assign head_valid = slot_valid[head];
 
-  // quads held in the output stage and reads still in the bank
-  assign pending = 3'(output_held[0]) + 3'(output_held[1]) + 3'(output_held[2])
-                 + 3'(read_enable) + 3'(landing);
-
-  // a read lands two edges after issue, so it is counted against the three entries
-  // at issue time, and blend_ready only frees the entry that it empties this edge
-  assign room = pending <= 3'd2;
-  assign room_on_transfer = (pending == 3'd3) & output_held[0];
-  assign issue = head_valid & (room | (room_on_transfer & blend_ready));
+  // every read issued must find an entry even if the blender stalls from now on,
+  // so the reads in flight are held against the free entries and blend_ready is not used
+  assign in_flight = 2'(read_enable) + 2'(landing) + 2'(read_valid);
+  assign issue = head_valid & ({1'b0, in_flight} < output_space);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       read_enable <= 1'b0;
       landing <= 1'b0;
+      read_valid <= 1'b0;
       rob_retire <= 1'b0;
     end else begin
       if (issue) begin
@@ -94,6 +88,7 @@ module qcu_top_rob
       end
       read_enable <= issue;
       landing <= read_enable;
+      read_valid <= landing;
       rob_retire <= read_enable;
     end
   end
@@ -104,7 +99,7 @@ module qcu_top_rob
     end
   end
 
-  // the read clears its valid bit one edge after issue, so blend_ready stays off this path
+  // the valid bit is cleared from the registered read enable to keep issue off the 128 bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -140,6 +135,19 @@ module qcu_top_rob
     );
   end
 
-  assign read_quad = bank_read_data[OUT_W-1:0];
+  // read register, loaded straight from the bank outputs
+  logic read_clk;
+
+  qcu_clock_gate u_read_gate (
+    .clk    (clk),
+    .rst    (reset),
+    .en     (landing),
+    .test_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_quad <= bank_read_data[OUT_W-1:0];
+  end
 
 endmodule
