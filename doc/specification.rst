@@ -438,10 +438,11 @@ the first synthesis from 1.3 times the synthesized cell area plus the macros,
 over the target utilization, and corrected from the routed area of the first
 full pass before it is frozen.
 
-The die is 4 + 140 + 12 + 140 + 4 = 300 um wide (west and east margins, two
-slices and the channel between them) and 6 + 56 + 4 + 55.5 + 4 + 56 + 6 =
-187.5 um tall (north and south margins, two slice rows, two channels and the
-spine band that holds the 55 um hub), which gives the 1.6:1 rectangle.
+With these estimates the die would be 4 + 140 + 12 + 140 + 4 = 300 um wide
+and 6 + 56 + 4 + 55.5 + 4 + 56 + 6 = 187.5 um tall, a 1.6:1 rectangle. The
+first synthesis gave a larger slice and a much smaller hub than estimated, so
+the outlines were set from the synthesized areas and reshaped to keep 1.6:1.
+The die is 329.20 x 205.76 um, and the Physical design chapter derives it.
 
 The top's port buffers are counted in layout, not in synthesis. Each port
 that switches gets one: 67 rasterizer, 282 blender, 4 x 434 dispatch,
