@@ -106,6 +106,18 @@ are empty where the run stopped before the stage that measures them.
      - 20,136
      - 3,207.1
      - :doc:`top_place`
+   * - top, five-entry output stage
+     - ``714fc3d``
+     - top
+     - detailed placement
+     - 0 (worst +145.6)
+     - 0
+     -
+     -
+     -
+     - 21,219
+     - 3,497.0
+     - :doc:`top_place`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

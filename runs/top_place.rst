@@ -35,9 +35,24 @@ partitions the die is 329.20 x 205.76 um, 1.600:1.
    * - setup WNS and TNS at SS
      - 0 and 0, worst slack +66.1 ps
 
+After the output stage was changed so that ``blend_ready`` no longer reaches
+the reorder buffer read (``714fc3d``), the top synthesized to 16,898 cells and
+placed with 21,219 cells (3,497.0 um2) and a worst slack of +145.6 ps. The
+previous worst path, ``blend_ready`` to ``u_rob.read_address[4]`` at
++66.1 ps, no longer exists. That run was made by ``make top-report`` in a
+clean clone after the CI run below.
+
 The early sign-off run on the placed database ended ``SIGNOFF PARTIAL`` with
 lock, placement, exceptions, constrained and sdc passing (23,290 timed
 endpoints, 10 exceptions). Hold, the clock tree, routing and IR drop were not
 run at the top.
 
 .. image:: qcu_top_place.png
+
+CI on a clean clone
+-------------------
+
+``.ci/run`` on a fresh clone of ``714fc3d`` with an empty build folder took
+26 minutes and ended ``9 passed, 0 failed``: lock, the model's self-test, the
+slice through placement with its floorplan check, ``signoff --early`` on all
+three levels, and lock, design, bench and mutants at each level.

@@ -16,16 +16,16 @@ been through its clock tree, routing or a full `signoff` run yet.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup met at placement at every level: slice +80.6 ps, hub +257.2 ps, top +66.1 ps worst slack (ideal clocks, stand-in partition views at the top) | `make slice-report`, `hub-report`, `top-report` | `f545b5b`, `7d95bba` |
+| core clock | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup met at placement at every level: slice +80.6 ps, hub +257.2 ps, top +145.6 ps worst slack (ideal clocks, stand-in partition views at the top) | `make slice-report`, `hub-report`, `top-report` | `f545b5b`, `714fc3d` |
 | quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` under `signoff --only bench` | `219a370` |
 | quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | top bench `test=workload` | `219a370` |
 | write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs | `219a370` |
 | slice cells | about 22,000 | 22,843 after synthesis, window depth 8 | `make slice-synth` | `219a370` |
 | hub cells | about 18,000 | 4,110 after synthesis | `make hub-synth` | `be7d646` |
-| top cells of its own | about 13,000 | 15,700 after synthesis with ten macro instances | `make top-synth` | `7d95bba` |
+| top cells of its own | about 13,000 | 16,898 after synthesis with ten macro instances | `make top-synth` | `714fc3d` |
 | top outline | 1.6:1 | 329.20 x 205.76 um, 1.600:1 | `make top-place` | `7d95bba` |
 | utilization | 54% slice, 56% hub | 48.8% and 53.8% after placement | `make slice-check`, `hub-check` | `f545b5b` |
-| SLVT share | at most 28% of cells | 0% at every level after placement | placement reports | `7d95bba` |
+| SLVT share | at most 28% of cells | 0% at every level after placement | placement reports | `714fc3d` |
 | mutants | 26 of 30, 14 of 20 in control | slice 29/17, hub 30/17, top 26/19 | `signoff --only mutants` | `645ec22` |
 | coverage | 90% of lines and branches | slice 100/99.2%, hub 100/100%, top 98.6/97.8% | `signoff --only coverage` | `645ec22` |
 | insertion delay, skew | at most 600 ps and 100 ps | not measured | | |
