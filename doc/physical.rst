@@ -386,3 +386,13 @@ channel widths, the 1 um keep-out, the pin edges, nothing above M6 and
 ``MAX_ROUTING_LAYER`` = M6, every supply pin on its net with a connected grid,
 and eight scan chains that run from ``scan_in`` to ``scan_out`` and hold
 every scan flop.
+
+The check was seen to fail on bad inputs. A copy of the slice with bank 1
+flipped to MY, a constraint naming a port ``disp_credits`` that does not
+exist, output delays removed from a copied SDC and ``MAX_ROUTING_LAYER`` set
+to M7 failed with nine misses, among them the unmatched name, the
+unconstrained endpoints, the orientation, the overlap and pin channel, the
+keep-out and the routing layer. A second copy with one flop's VDD pin taken
+off its net failed on the supply. On the reshaped slice the check itself
+found rows left in the bank pin channels with no strap over them (see the run
+records, Partition placement).
