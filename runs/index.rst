@@ -121,3 +121,7 @@ are empty where the run stopped before the stage that measures them.
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.
+
+The project's own checks that ``signoff`` does not make (four-state reset
+simulation, scan shift through every partition chain) are recorded in
+:doc:`own_checks`.
