@@ -41,6 +41,8 @@ step slice_place make NUM_CORES=8 slice-report slice-check
 step slice_early make NUM_CORES=8 slice-early
 step hub_early make NUM_CORES=8 hub-report hub-check hub-early
 step top_early make NUM_CORES=8 top-early
+step four_state make sim-four-state
+step scan_shift make sim-scan
 
 for level in qcu_slice qcu_hub qcu_top; do
   eval "wait \$pid_$level"

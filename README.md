@@ -51,9 +51,10 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 and the sign-off command
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | `scripts/ci.sh`: lock, bench and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, and `signoff --early` on every level |
+| `make ci` | `scripts/ci.sh`: lock, bench and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, `signoff --early` on every level, and the two simulations below |
 | `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
 | `make slice-cts`, `slice-finish` | clock tree, and routing to GDS, of a partition |
+| `make sim-four-state`, `sim-scan` | the four-state reset simulation of the top and the scan shift through every chain of the placed partitions |
 
 Build results go to `build/`, which is not committed.
 
@@ -73,5 +74,6 @@ run records are in `runs/`, with the table of runs in `runs/index.rst`.
 - The top-level `quad_out_rate` goal counts quads per cycle without a
   primitive record, as the requirement's "apart from primitive records" reads;
   the figure over all cycles of the same run is 0.9767.
-- Scan shift simulation, the four-state reset simulation and flat timing
-  across the levels are not written yet.
+- Flat timing across the levels is not written yet. The scan shift
+  simulation covers the placed partitions only, not the top's own chains or
+  routed netlists.
