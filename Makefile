@@ -79,21 +79,36 @@ $$($(1)_DIR)/cts.key: $$($(1)_RESULTS)/3_place.odb FORCE
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/cts.key
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-cts
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/4_cts.odb
-	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-route do-finish
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-5_1_grt
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# one session a corner, since a view written with both corners loaded takes
+# the slow clock-to-output into the fast one
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_RESULTS)/6_final.odb flow/write_views.tcl
+	$(call orfs,$(1)) CORNERS=fast RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_fast \
+	  QCU_VIEWS=$$($(1)_DIR)/views run
+	$(call orfs,$(1)) CORNERS=slow RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow \
+	  QCU_VIEWS=$$($(1)_DIR)/views run
 
 $$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl
 	$(call orfs,$(1)) RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_image \
 	  QCU_IMAGE=$$@ run
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-report $(2)-check $(2)-image $(2)-cts $(2)-finish $(2)-early
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-report $(2)-check $(2)-image $(2)-cts $(2)-grt $(2)-finish \
+  $(2)-views $(2)-early
 $(2)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(2)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(2)-place: $$($(1)_RESULTS)/3_place.odb
 $(2)-report: $$($(1)_DIR)/reports/place_timing.rpt
 $(2)-image: $$($(1)_DIR)/$(1)_place.png
 $(2)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(2)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(2)-finish: $$($(1)_RESULTS)/6_final.odb
+$(2)-views: $$($(1)_DIR)/views/$(1).lef
 
 $(2)-check: $$($(1)_RESULTS)/3_place.odb
 	$(call orfs,$(1)) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
@@ -107,6 +122,7 @@ $(eval $(call block_rules,qcu_slice,slice,$(QCU_SLICE_RTL)))
 $(eval $(call block_rules,qcu_hub,hub,$(QCU_HUB_RTL)))
 
 include flow/qcu_top/rules.mk
+include tests/sim.mk
 
 # continuous integration
 .PHONY: ci images signoff

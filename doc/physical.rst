@@ -246,10 +246,15 @@ Clock plan
 ``clk`` enters at the middle of the slice's north edge and of the hub's east
 edge. Each partition builds its own tree from LVT buffers (``BUFx12``,
 ``BUFx8``, ``BUFx4``) with the clock wire estimated on M5, within an insertion
-budget of 250 ps and a skew of 50 ps. The clock tree synthesis stage takes the
-macro clock pins off the clock net before the tree is built and hangs each one
-on the nearest leaf buffer of the register tree afterwards, so that the banks
-are clocked with the registers that feed and read them. The port constraints
+budget of 250 ps and a skew of 50 ps. Before the tree is built, one
+``BUFx16f`` drives every clock gate's clock pin directly and a second one
+drives the ungated registers, and only the nets below those are handed to the
+tree builder, so the gates are not buffered three deep. The macro clock pins
+are taken off the clock net first, and afterwards each bank gets its own
+``BUFx12`` fed from the net above the nearest ungated leaf buffer. A bank must
+never hang on a gated leaf, because it would then be clocked only while that
+gate is open. Branches whose mean arrival is short of the latest one get
+``BUFx4`` pads ahead of their gate. The port constraints
 are then read again against the built tree, and setup and hold are repaired.
 Hold repair may use the ``HB`` delay cells, which the platform otherwise
 excludes, because the 65 ps hold margin of every input would take several

@@ -118,6 +118,30 @@ are empty where the run stopped before the stage that measures them.
      - 21,219
      - 3,497.0
      - :doc:`top_place`
+   * - slice route1
+     - see below
+     - slice
+     - routed, GDS
+     - -12.6 (sign-off, 8 endpoints)
+     - -37.4
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 5,294 hold cells
+     -
+     - :doc:`partition_route`
+   * - hub route1
+     - see below
+     - hub
+     - routed, GDS
+     - -2.65 (sign-off, 4 endpoints)
+     - -22.3 (flow)
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - 1,039 hold cells
+     -
+     - :doc:`partition_route`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -24,3 +24,6 @@ export PRE_CTS_TCL = flow/qcu_slice/clock.tcl
 export POST_CTS_TCL = flow/clock_post.tcl
 export HOLD_SLACK_MARGIN = 15
 export QCU_SDC = constraints/qcu_slice.sdc
+
+# routing and finish
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,28 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "views: load exactly one corner, not '$corner'"
+}
+set views $::env(QCU_VIEWS)
+file mkdir $views
+
+# parasitics of the routed block
+if {![file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  error "views: no 6_final.spef in $::env(RESULTS_DIR)"
+}
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# clock port without a driving cell
+# write_timing_model counts the port's driving cell into every arc, which
+# would give the top about 25 ps of false hold margin. an ideal drive on the
+# clock port takes it out again.
+set_drive 0 [get_ports clk]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
