@@ -56,3 +56,6 @@ CI on a clean clone
 26 minutes and ended ``9 passed, 0 failed``: lock, the model's self-test, the
 slice through placement with its floorplan check, ``signoff --early`` on all
 three levels, and lock, design, bench and mutants at each level.
+
+A second clean run on ``ca0700c``, with the four-state and scan shift
+simulations added, took 20 minutes and ended ``11 passed, 0 failed``.

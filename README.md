@@ -9,8 +9,10 @@ partition (`qcu_slice`), with 30 SRAM macros.
 
 ![placed top level](runs/qcu_top_small.png)
 
-The design is **not signed off**. Every level has been placed; no level has
-been through its clock tree, routing or a full `signoff` run yet.
+The design is **not signed off**. Every level has been placed, and the slice
+and the hub have been routed to GDS. No level has had a full `signoff` run
+yet, and the routed partitions miss setup by a few picoseconds and their IR
+drop share.
 
 ## Targets and results
 
@@ -28,16 +30,18 @@ been through its clock tree, routing or a full `signoff` run yet.
 | SLVT share | at most 28% of cells | 0% at every level after placement | placement reports | `714fc3d` |
 | mutants | 26 of 30, 14 of 20 in control | slice 29/17, hub 30/17, top 26/19 | `signoff --only mutants` | `645ec22` |
 | coverage | 90% of lines and branches | slice 100/99.2%, hub 100/100%, top 98.6/97.8% | `signoff --only coverage` | `645ec22` |
-| insertion delay, skew | at most 600 ps and 100 ps | not measured | | |
-| static IR drop | 3% per rail | not measured | | |
-| setup and hold at SS and FF with extracted parasitics | no negative slack | not measured | | |
+| partition insertion delay, skew | 250 ps and 50 ps (the plan's partition share) | slice 261 ps and 75.5 ps, hub 163 ps and 34.6 ps (`signoff` clocks, routed) | `signoff --only timing,layout` on route1 | `ca0700c` |
+| insertion delay, skew through both levels | at most 600 ps and 100 ps | not measured (top not routed) | | |
+| setup and hold at SS and FF with extracted parasitics | no negative slack | slice setup -12.6 ps (8 endpoints), hold +3.2 ps; hub setup -2.65 ps (4 endpoints), hold +12.3 ps; top not routed | `signoff --only timing,layout` on route1 | `ca0700c` |
+| static IR drop | 0.5% per partition, 2.5% top | slice 1.43% (VDD), hub 0.517% | `signoff --only timing,layout` on route1 | `ca0700c` |
+| routing | no violation | 0 router violations and no overflow in both partitions | `make slice-finish`, `hub-finish` (RUN=route1) | `ca0700c` |
 | DRC, LVS | clean | not run | | |
 
 ## Layout
 
-| level | outline | macros | placed |
+| level | outline | macros | pictures |
 |---|---|---|---|
-| `qcu_slice` | 154.60 x 69.66 um | six `fakeregfile_64x64` | [picture](runs/qcu_slice_place.png) |
+| `qcu_slice` | 154.60 x 69.66 um | six `fakeregfile_64x64` | [placed](runs/qcu_slice_place.png), [routed](runs/qcu_slice_route.png) |
 | `qcu_hub` | 66.26 x 46.44 um | one `fakeram_256x64` | [picture](runs/qcu_hub_place.png) |
 | `qcu_top` | 329.20 x 205.76 um | five `fakeregfile_128x64`, four slices, the hub | [picture](runs/qcu_top_place.png) |
 
@@ -65,8 +69,13 @@ run records are in `runs/`, with the table of runs in `runs/index.rst`.
 
 ## Open
 
-- Clock trees, routing, GDS and hand-off views at every level, and a full
-  `signoff` run at each, are not done.
+- The top's clock tree and routing, the hand-off views of the top, and a full
+  `signoff` run at every level are not done. The slice's tree misses its
+  250 ps and 50 ps budget, both partitions miss setup by a few picoseconds
+  after routing, the slice's IR drop is 1.43% against its 0.5% share (the
+  bank macros' Liberty power is 40 mW, far above the 1.2 mW per bank that the
+  grid was sized for), and the scan outputs of both partitions have no port
+  buffer.
 - The top is placed against stand-in partition views, not abstracts of the
   routed partitions.
 - The hub is about a quarter of its estimated size, so its outline is much
