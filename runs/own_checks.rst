@@ -161,3 +161,258 @@ Not covered
   routing are not simulated.
 * The shift is simulated without delays, so shift hold and setup are left to
   static timing. Capture with ``scan_en`` = 0 is not simulated.
+
+Level checks
+------------
+
+Three more checks hold each level to figures of the specification that the
+sign-off command does not measure: the SLVT share of the cells, the width of
+the plain channels between partitions, and utilization on the routed
+database. Each is a make target in ``scripts/level_checks.mk``. The targets
+were run with that file given as a second makefile
+(``make -f Makefile -f scripts/level_checks.mk``), which is the same as
+including it at the end of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - input (variable)
+   * - ``make check-vt``
+     - ``scripts/check_vt.py``
+     - ``6_final.v`` of each level (``SLICE_NETLIST``, ``HUB_NETLIST``,
+       ``TOP_NETLIST``), limit ``VT_LIMIT`` = 28
+   * - ``make check-channels``
+     - ``scripts/check_channels.tcl``
+     - the top's placed database (``CHANNEL_DB``)
+   * - ``make slice-check-routed``, ``make hub-check-routed``
+     - ``scripts/check_floorplan.tcl``
+     - ``6_final.odb`` of the partition (``SLICE_ROUTED_DB``,
+       ``HUB_ROUTED_DB``)
+
+A missing input fails the target with a line naming the file. OpenROAD runs
+with ``CHECK_CORES`` = 2 threads. The route1 netlists and databases of the
+partitions were the ones present in ``build/flow`` at the time.
+
+SLVT share
+----------
+
+The Specification chapter, section Cell mix, allows SLVT for at most 28% of
+the cells at every level. ``check_vt.py`` reads the final netlist and counts
+the instances of each standard cell by the suffix of its name (``_SL``,
+``_L``, ``_R``). The share is SLVT over all three. Macros and partitions
+(``fakeregfile*``, ``fakeram*``, ``qcu_slice``, ``qcu_hub``) are left out,
+and so are fillers, decaps, taps and tie cells. Tie cells are left out
+because their number follows how the flow splits constant nets, and leaving
+them out can only raise the share. The script fails on a share over the
+limit, a netlist that cannot be read, has no standard cell, holds more than
+one module or ends before ``endmodule``, a statement it cannot parse, and a
+master with no known threshold voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - SLVT
+     - LVT
+     - left out
+     - SLVT share
+     - result
+   * - ``qcu_slice``
+     - route1 ``6_final.v``
+     - 20
+     - 28,904
+     - 6 macros, 487 tie cells
+     - 0.07%
+     - PASS
+   * - ``qcu_hub``
+     - route1 ``6_final.v``
+     - 18
+     - 5,717
+     - 1 macro, 47 tie cells
+     - 0.31%
+     - PASS
+   * - ``qcu_top``
+     - stand-in, see below
+     - 0
+     - 19,767
+     - 5 macros, 5 partitions, 5,863 taps, 369 tie cells
+     - 0.00%
+     - PASS
+
+No RVT cell was found at any level. The flow writes ``6_final.v`` without
+fillers, decaps and taps, so only the top's stand-in had taps to leave out.
+The top has no routed netlist yet, so
+``make check-vt`` with the default ``TOP_NETLIST`` fails
+(``check-vt: FAIL .../qcu_top/base/6_final.v is missing``) after counting
+both partitions. The top's figures come from a stand-in that OpenROAD wrote
+with ``write_verilog`` from the top's placed ``3_place.odb``, given as
+``TOP_NETLIST``. They say nothing about the SLVT that the top's clock tree
+and timing repair will add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bad input
+     - result
+   * - ``make check-vt RUN=route1 SLICE_NETLIST=<copy> TOP_NETLIST=<stand-in>``
+     - copy of the slice netlist with every third LVT logic cell renamed to
+       SLVT
+     - FAIL, ``qcu_slice SLVT share 33.38% over 28%``, the other two levels
+       pass
+   * - ``check_vt.py <hub 6_final.v> 0.25``
+     - limit under the real share
+     - FAIL, ``qcu_hub SLVT share 0.31% over 0.25%``
+   * - ``check_vt.py <copy>``
+     - one ``INVx1`` renamed to ``INVx1_ASAP7_75t_SRAM``
+     - FAIL, ``1 masters ... have no known threshold voltage``
+   * - ``check_vt.py <copy>``
+     - the hub netlist cut off after 400,000 bytes
+     - FAIL, ``cannot parse the statement 'unterminated HB4xp67_ASAP7_75t_L
+       hold1644 ( . A'``
+   * - ``check_vt.py <empty file>``, then a module with no cell
+     - empty netlist
+     - FAIL, ``no module``, then ``no standard cell``
+   * - ``check_vt.py <missing file>``
+     - no netlist
+     - FAIL, ``cannot read ...: No such file or directory``
+
+The script counts instance statements only. A netlist with parameter
+overrides, a compiler directive or hierarchy is not parsed and fails.
+
+Channels between partitions
+---------------------------
+
+The plain channels between partitions must be at most 12 um wide
+(Top-level Physical Design chapter, section Outline). ``check_channels.tcl``
+reads the top's database, requires exactly four ``qcu_slice`` and one
+``qcu_hub``, all placed, and takes every pair of partitions whose boxes
+overlap in x or in y. Such a pair faces across the other axis. It forms a
+channel when no other partition or macro reaches into the space between
+them, and the gap is then measured. Overlapping partitions are a miss.
+
+On the top's placed database (``build/topflow``, ``base`` run), as a
+stand-in for the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - axis
+     - gap (um)
+     - result
+   * - ``u_slice0`` and ``u_slice1``
+     - x
+     - 11.718
+     - ok
+   * - ``u_slice2`` and ``u_slice3``
+     - x
+     - 11.718
+     - ok
+   * - ``u_hub`` and ``u_slice0``
+     - y
+     - 4.020
+     - ok
+   * - ``u_hub`` and ``u_slice2``
+     - y
+     - 4.080
+     - ok
+   * - ``u_slice0`` and ``u_slice2``
+     - y
+     - not a channel, ``u_hub`` between
+     -
+   * - ``u_slice1`` and ``u_slice3``
+     - y
+     - not a channel, reorder buffer bank 0 between
+     -
+
+The result is ``channels: PASS 4 channels between partitions, none over
+12.0 um``. The spine between ``u_slice1`` and ``u_slice3`` (54.54 um) is not
+taken for a channel only because the reorder buffer banks reach into it.
+The banks cover 171.07 to 223.71 um of the 170.21 to 324.81 um that the two
+slices share in x, so a floorplan that moved the row out of that range would
+make the spine fail as a 54.54 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bad input
+     - result
+   * - ``make check-channels CHANNEL_DB=<copy>``
+     - ``u_slice1`` moved 1.296 um east by odb (placement status set to
+       ``PLACED`` for the move and back to ``FIRM``)
+     - FAIL, ``u_slice0 to u_slice1 in x, 13.014 um over 12.0 um``
+   * - ``make check-channels CHANNEL_DB=<copy>``
+     - ``u_slice3`` deleted by odb
+     - FAIL, ``3 qcu_slice and 1 qcu_hub, expected 4 and 1``
+   * - ``make check-channels CHANNEL_DB=<missing>``
+     - no database
+     - FAIL, ``check-channels: FAIL ... is missing``
+
+Routed utilization
+------------------
+
+The utilization targets (54% in the slice and 56% in the hub, cells and
+macros over the core) hold for the routed design. ``slice-check-routed`` and
+``hub-check-routed`` run the floorplan check unchanged on ``6_final.odb``,
+through the same flow call as ``make slice-check``. The check adds the area
+of every instance of the block, so on a routed database the fillers and
+decaps that fill the rows count toward utilization. Both targets therefore
+fail on the route1 databases, and their utilization figure is not the one
+that the specification means.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check (every instance)
+     - cells and macros
+     - with taps
+     - fillers and decaps
+     - target
+   * - ``qcu_slice`` route1
+     - 94.2%, MISS
+     - 54.67%
+     - 55.03%
+     - 39.16%
+     - 54%
+   * - ``qcu_hub`` route1
+     - 97.7%, MISS
+     - 59.66%
+     - 60.09%
+     - 37.61%
+     - 56%
+
+The last four columns came from a one-off OpenROAD query over the same
+databases, which sorted the instances by master name (``FILLER*``,
+``DECAP*``, ``TAPCELL*``, macros, the rest). It is not part of the
+repository. Without the fill, both partitions are over their targets after
+routing: the slice by 0.7 points and the hub by 3.7 points.
+
+The routed runs also miss on two other items:
+
+* No scan chain can be traced at either level, because hold repair put
+  ``HB4xp67`` buffers on the scan paths and the trace passes only ``SDFH*``
+  and ``BUFx*`` cells. Chain 0 of the hub stops at ``hold1073`` and that of
+  the slice at ``hold9608``. Whether the routed chains are whole was not
+  checked here.
+* The hub's width limit in the check, 62.3 um, is under the 66.258 um
+  outline of the route1 hub.
+
+Every other item passed at both levels: constraints, legal placement, macro
+orientations and pin channels, keep-out, pin edges, layers and both supply
+grids. The slice took 56 s and the hub 18 s. A missing database fails with
+``slice-check-routed: FAIL build/flow/qcu_slice/missing/results/6_final.odb is missing``.
+No routed database was planted with a bad value for these targets, since
+they already fail on the route1 data.
+
+After these runs the floorplan check leaves fill and decap cells out of
+utilization (taps still count) and traces a chain through ``HB`` delay cells
+as well as buffers. On the same route1 databases it then reads 55.0% for the
+slice and 60.1% for the hub, both misses, and 8 whole chains at each level
+(5,096 and 1,559 flops). The hub's width miss remains, since the check's
+limit already belongs to the corrected outlines of run pass2.

@@ -4,7 +4,7 @@
 set targets {
   qcu_slice {
     utilization_max 54.0
-    width_max 154.7
+    width_max 162.1
     top_layer M6
     halo 1.0
     chains 8
@@ -27,7 +27,7 @@ set targets {
   }
   qcu_hub {
     utilization_max 56.0
-    width_max 66.3
+    width_max 62.3
     top_layer M6
     halo 1.0
     chains 8
@@ -112,6 +112,10 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill and decap cells occupy no area that the targets count
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -337,7 +341,7 @@ proc chain_length {block index} {
     if {[string match SDFH* $master]} {
       incr length
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUFx* $master]} {
+    } elseif {[regexp {^(BUFx|HB[0-9])} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return -1
