@@ -21,35 +21,79 @@ proc scan_is_buffer {inst} {
   return [regexp {^BUFx} [[$inst getMaster] getName]]
 }
 
+# the clock port behind a clock net, through buffers and clock gates
+proc scan_clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# a level with an APB domain gives it one chain of its own, the last
+set apb_chain [expr {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"}]
+
 set flops {}
+set apb_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set clock [[$inst findITerm CLK] getNet]
     set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
     lassign [$inst getLocation] x y
-    lappend flops [list $clock_name $x $y [$inst getName] $inst]
+    set port [scan_clock_port $clock]
+    if {$port eq "clk" || ($port eq "" && !$apb_chain)} {
+      lappend flops [list $clock_name $x $y [$inst getName] $inst]
+    } elseif {$apb_chain && $port eq "apb_pclk"} {
+      lappend apb_flops [list $clock_name $x $y [$inst getName] $inst]
+    } else {
+      error "scan: [$inst getName] is clocked from '$port', which no chain serves"
+    }
   }
 }
 set total [llength $flops]
 if {$total < $chain_count} {
   error "scan: only $total scan flops for $chain_count chains"
 }
+if {$apb_chain && [llength $apb_flops] == 0} {
+  error "scan: the APB chain has no flops"
+}
 
 # order by clock net, then column, then alternately up and down the column
-set ordered {}
-foreach flop $flops {
-  lassign $flop clock_name x y name
-  set column [expr {$x / $column_width}]
-  set height [expr {$column % 2 ? -$y : $y}]
-  lappend ordered [list $clock_name $column $height $name [lindex $flop 4]]
+proc scan_order {flops column_width} {
+  set ordered {}
+  foreach flop $flops {
+    lassign $flop clock_name x y name
+    set column [expr {$x / $column_width}]
+    set height [expr {$column % 2 ? -$y : $y}]
+    lappend ordered [list $clock_name $column $height $name [lindex $flop 4]]
+  }
+  return [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $ordered]]]]
 }
-set ordered [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $ordered]]]]
+set ordered [scan_order $flops $column_width]
 
 set chains {}
-for {set i 0} {$i < $chain_count} {incr i} {
-  set first [expr {$i * $total / $chain_count}]
-  set last [expr {($i + 1) * $total / $chain_count - 1}]
-  set order [lrange $ordered $first $last]
+for {set i 0} {$i < $chain_count + $apb_chain} {incr i} {
+  if {$i == $chain_count} {
+    set order [scan_order $apb_flops $column_width]
+  } else {
+    set first [expr {$i * $total / $chain_count}]
+    set last [expr {($i + 1) * $total / $chain_count - 1}]
+    set order [lrange $ordered $first $last]
+  }
 
   # a chain never ends on a synchronizer's first stage
   set end [expr {[llength $order] - 1}]
@@ -65,7 +109,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
 # stitch
 set list_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
-for {set i 0} {$i < $chain_count} {incr i} {
+for {set i 0} {$i < $chain_count + $apb_chain} {incr i} {
   set order [lindex $chains $i]
 
   set net [scan_port_net $block "scan_in\[$i\]"]
@@ -102,6 +146,21 @@ for {set i 0} {$i < $chain_count} {incr i} {
     set tied [$sink getNet]
   }
   $sink disconnect
+  if {$sink eq $bterm} {
+    # the port was tied, so port buffering passed it over. it gets its own
+    # buffer here, since a port must not meet a flop's output net directly.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$i"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$i"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      lassign [[lindex [$order end] 4] getLocation] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $port_net
+  }
   $sink connect $net
   if {$tied ne "NULL" && [llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
     foreach iterm [$tied getITerms] {
@@ -113,4 +172,4 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
 }
 close $list_file
-utl::info FLW 902 "scan: $total flops stitched into $chain_count chains"
+utl::info FLW 902 "scan: [expr {$total + [llength $apb_flops]}] flops stitched into [expr {$chain_count + $apb_chain}] chains"

@@ -24,3 +24,6 @@ foreach name {scan_en test_mode} {
     error "port buffers: $name does not drive exactly one buffer"
   }
 }
+
+# scan chains, eight in the core domain and one in the APB domain
+source flow/scan_stitch.tcl
