@@ -146,6 +146,13 @@ utl::info FLW 907 [format "clock: %d pad buffers, latest branch %.1f ps" $padded
 detailed_placement
 estimate_parasitics -placement
 
+# level balance
+# a top evens its own registers and the partitions' clock pins out against the
+# insertion that each partition's view gives
+if {[info exists ::env(QCU_LEVEL_BALANCE_TCL)]} {
+  source $::env(QCU_LEVEL_BALANCE_TCL)
+}
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(QCU_SDC)

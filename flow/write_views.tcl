@@ -26,3 +26,28 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+# insertion for the top's level balance
+# the mean slow-corner arrival over every register and memory clock pin
+if {$corner eq "slow"} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        set sum [expr {$sum + [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "views: no clock sinks found"
+  }
+  set latency_file [open $views/$::env(DESIGN_NAME)_latency.txt w]
+  puts $latency_file [format %.1f [expr {$sum / $count}]]
+  close $latency_file
+}

@@ -35,7 +35,7 @@ if {[llength $partition_pins] != 5} {
 proc clock_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
   $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
@@ -47,18 +47,19 @@ proc clock_buffer {name x y input_net} {
 
 # trunk
 # From the south-west corner pin up the west margin to the spine, east through
-# the channel under the hub and on to the root at the die centre, a buffer
-# about every 25 um.
+# the channel under the hub and on to the root at the die centre. BUFx16f
+# buffers about 45 um apart kept the trunk to six stages; at 25 um the
+# buffers' own delay gave 320 ps to the root.
 set clock_net [[$block findBTerm clk] getNet]
 set spine_y [expr {$die_height / 2}]
 set channel_y [expr {[[[$block findInst u_hub] getBBox] yMin] / double($unit) - 2.0}]
 set hub_east [expr {[[[$block findInst u_hub] getBBox] xMax] / double($unit)}]
 set root_x [expr {$die_width / 2}]
 set trunk {}
-for {set y 8.0} {$y < $channel_y - 10.0} {set y [expr {$y + 25.0}]} {
+for {set y 8.0} {$y < $channel_y - 10.0} {set y [expr {$y + 45.0}]} {
   lappend trunk [list 1.0 $y]
 }
-for {set x 25.0} {$x < $hub_east - 10.0} {set x [expr {$x + 25.0}]} {
+for {set x 40.0} {$x < $hub_east - 10.0} {set x [expr {$x + 45.0}]} {
   lappend trunk [list $x $channel_y]
 }
 lappend trunk [list $hub_east $channel_y]
@@ -110,18 +111,20 @@ foreach iterm $loads {
 }
 
 # gated nets get a tree only when they are listed
+# the free registers' net and the core gates' nets come from clock_pre.tcl.
+# the net above the two trunk buffers is left alone.
 set apb_net [[$block findBTerm apb_pclk] getNet]
-set tree_nets [list [$top_net getName] [$apb_net getName]]
+set tree_nets [concat $::clock_tree_nets [list [$apb_net getName]]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
+    if {$gated ne "NULL" && [$gated getName] ni $tree_nets} {
       lappend tree_nets [$gated getName]
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
-  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {[join $tree_nets]} \
+  -buf_list {$::env(CTS_BUF_LIST)} -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)"
 detailed_placement
 utl::info FLW 920 "clock: trunk of [llength $trunk] buffers, root at ([format %.1f $root_x], [format %.1f $spine_y]), [llength $loads] sinks moved to [$top_net getName]"

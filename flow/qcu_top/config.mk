@@ -47,6 +47,7 @@ export FOOTPRINT_TCL = flow/qcu_top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = flow/qcu_top/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -61,5 +62,9 @@ export POST_DETAIL_PLACE_TCL = flow/place_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/qcu_top/clock.tcl
 export POST_CTS_TCL = flow/clock_post.tcl
+export QCU_LEVEL_BALANCE_TCL = flow/qcu_top/level_balance.tcl
+export QCU_PARTITION_LATENCY = qcu_slice $(shell cat $(dir $(SLICE_LEF))qcu_slice_latency.txt 2>/dev/null) \
+  qcu_hub $(shell cat $(dir $(HUB_LEF))qcu_hub_latency.txt 2>/dev/null)
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 export QCU_SDC = constraints/qcu_top_func.sdc

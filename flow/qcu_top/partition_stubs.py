@@ -316,6 +316,8 @@ def main():
         for corner in CORNERS:
             with open(os.path.join(folder, f"{block.name}_{corner}.lib"), "w") as handle:
                 handle.write(block.liberty(corner))
+        with open(os.path.join(folder, f"{block.name}_latency.txt"), "w") as handle:
+            handle.write(f"{LATENCY:.1f}\n")
 
 
 if __name__ == "__main__":

@@ -37,8 +37,11 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {qcu_slice 
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# reorder buffer banks take their M4 supply pins from the M5 straps above them
+# reorder buffer banks
+# each bank gets M5 straps at 1.08 um, as in the partitions, which take its M4
+# rails at every crossing
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

@@ -34,12 +34,25 @@ $(TOP_BUILD)/shells/qcu_slice.v: $(TOP_SLICE_RTL)
 $(TOP_BUILD)/shells/qcu_hub.v: $(TOP_HUB_RTL)
 	$(call top_shell,qcu_hub)
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-sources top-early top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-sources top-early top-clean \
+  top-cts top-grt top-finish
 
 top-views: $(TOP_BUILD)/views/qcu_slice.lef
 
+# partition views
+# with PARTITION_RUN set, the top takes the routed partitions' views of that
+# run; without it, stand-ins drawn from the partitions' outlines.
+PARTITION_RUN ?=
+ifeq ($(strip $(PARTITION_RUN)),)
 $(TOP_BUILD)/views/qcu_slice.lef: flow/qcu_top/partition_stubs.py flow/qcu_slice/layout.mk flow/qcu_hub/layout.mk
 	$(TOP_PYTHON) flow/qcu_top/partition_stubs.py $(TOP_BUILD)/views
+else
+TOP_PARTITION_VIEWS = $(BUILD)/qcu_slice/$(PARTITION_RUN)/views $(BUILD)/qcu_hub/$(PARTITION_RUN)/views
+$(TOP_BUILD)/views/qcu_slice.lef: $(BUILD)/qcu_slice/$(PARTITION_RUN)/views/qcu_slice.lef \
+  $(BUILD)/qcu_hub/$(PARTITION_RUN)/views/qcu_hub.lef
+	mkdir -p $(TOP_BUILD)/views
+	cp $(foreach folder,$(TOP_PARTITION_VIEWS),$(folder)/*.lef $(folder)/*.lib $(folder)/*_latency.txt) $(TOP_BUILD)/views/
+endif
 
 top-synth: top-views $(TOP_BUILD)/shells/qcu_slice.v $(TOP_BUILD)/shells/qcu_hub.v
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth
@@ -49,6 +62,15 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" place
+
+top-cts: top-place
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" cts
+
+top-grt: top-cts
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" grt
+
+top-finish: top-grt
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" finish
 
 top-report: top-place
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
