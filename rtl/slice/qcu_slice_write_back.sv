@@ -212,31 +212,45 @@ module qcu_slice_write_back
   end
 
   // lane selection
-  logic [MAP_W-1:0]          map_selected;
-  logic [2 * BEAT_W-1:0]     data_selected;
-  logic [LANE_COUNT_W-1:0]   lanes_selected;
-  logic [QUAD_ENTRY_W-1:0]   entry_selected;
-  logic [3:0][RGBA_W-1:0]    rgba;
-  logic [3:0][3:0]           coverage;
+  // each set's lane matches are decided ahead of the set select, so that
+  // out_set reaches only the last selects and not the lane compares
+  logic [MAP_W-1:0]              map_selected;
+  logic [2 * BEAT_W-1:0]         data_selected;
+  logic [QUAD_ENTRY_W-1:0]       entry_selected;
+  logic [1:0][3:0][LANES-1:0]    set_match;
+  logic [3:0][LANES-1:0]         match;
+  logic [3:0][RGBA_W-1:0]        rgba;
+  logic [3:0][3:0]               coverage;
 
   assign map_selected = out_set ? map[1] : map[0];
   assign data_selected = out_set ? {capture[1][1], capture[1][0]} : {capture[0][1], capture[0][0]};
-  assign lanes_selected = map_selected[TABLE_LSB +: LANE_COUNT_W];
 
   always_comb begin
-    logic [LANE_MAP_W-1:0] lane;
-    logic                  match;
+    logic [LANE_MAP_W-1:0]   lane;
+    logic [LANE_COUNT_W-1:0] lanes;
 
+    for (int s = 0; s < 2; s++) begin
+      lanes = map[s][TABLE_LSB +: LANE_COUNT_W];
+      for (int p = 0; p < 4; p++) begin
+        for (int l = 0; l < LANES; l++) begin
+          lane = map[s][LANE_MAP_W * l +: LANE_MAP_W];
+          set_match[s][p][l] = LANE_COUNT_W'(l) < lanes && lane[3:0] == out_index
+                             && lane[5:4] == 2'(p) && !lane[10];
+        end
+      end
+    end
+  end
+
+  assign match = out_set ? set_match[1] : set_match[0];
+
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
       rgba[p] = '0;
       coverage[p] = '0;
       for (int l = 0; l < LANES; l++) begin
-        lane = map_selected[LANE_MAP_W * l +: LANE_MAP_W];
-        match = LANE_COUNT_W'(l) < lanes_selected && lane[3:0] == out_index
-              && lane[5:4] == 2'(p) && !lane[10];
-        if (match) begin
+        if (match[p][l]) begin
           rgba[p] = rgba[p] | data_selected[RGBA_W * l +: RGBA_W];
-          coverage[p] = coverage[p] | lane[9:6];
+          coverage[p] = coverage[p] | map_selected[LANE_MAP_W * l + 6 +: 4];
         end
       end
     end
