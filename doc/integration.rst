@@ -86,7 +86,7 @@ Port placement
      - below slice 2 and slice 3
 
 Above or below each slice the dispatch pins take the west half of the slice's
-width and the return pins the east half. The die is a 329.20 x 205.76 um
+width and the return pins the east half. The die is a 344.00 x 214.94 um
 rectangle, and the floorplan is described in the Physical design chapter.
 
 Boundary budgets

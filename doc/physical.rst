@@ -40,26 +40,58 @@ by 1.08 um (four rows) on every side for the pins and the row ends.
    * - core area needed
      - (1.3 x 3,155.2 + 1,404.5) / 0.54 = 10,197 um2
      - (1.3 x 682.2 + 702.2) / 0.56 = 2,838 um2
-   * - core
+   * - first core
      - 152.44 x 67.50 um (250 rows), 10,290 um2
      - 64.10 x 44.28 um (164 rows), 2,838 um2
-   * - outline (die)
+   * - first outline (die)
      - 154.60 x 69.66 um
      - 66.26 x 46.44 um
 
 The shapes follow from the top's 1.6:1 outline. The hub core must hold the
-primitive table's 42 um with its 1 um halo, so the hub is 46.44 um tall, and
-the spine is that plus a 4 um channel on each side. With slice width w and
-height h, the die is
-4 + w + 12 + w + 4 wide and 6 + h + 54.44 + h + 6 tall. Setting the ratio to
-1.6 gives w = 1.6 h + 43.15. A slice of h = 69.66 um (250 rows) then takes
-w = 154.60 um, which gives a core of 10,290 um2, just above the 10,197 um2
-needed. The die becomes 329.20 x 205.76 um (1.600:1), against the first
-estimate of 300 x 187.5 um, because the slice
-needs 10,197 um2 of core instead of the 7,840 um2 that 140 x 56 um gave. The
-hub takes the width that its area needs at that height. The outlines are
-corrected once more from the routed area of the first full pass before they
-are frozen.
+primitive table's 42 um with its 1 um halo, and the spine is the hub plus a
+4 um channel on each side. With slice width w, slice height h and hub height
+g, the die is 4 + w + 12 + w + 4 wide and 6 + h + 4 + g + 4 + h + 6 tall. The
+first outlines were 154.60 x 69.66 um for the slice and 66.26 x 46.44 um for
+the hub, which gave a die of 329.20 x 205.76 um (1.600:1).
+
+Correction from the routed area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass (run route1) routed both partitions on those outlines.
+Counting cells, taps and macros but no fill, the slice came to 5,663 um2
+(55.0% of its core) and the hub to 1,705 um2 (60.1%), over both targets. Each
+core was therefore sized again for 53% on that routed area, which leaves a
+point for the repair that a later pass adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - hub
+   * - routed area, run route1
+     - 5,663 um2
+     - 1,705 um2
+   * - core needed at 53%
+     - 10,685 um2
+     - 3,217 um2
+   * - height
+     - 69.66 um, unchanged (250 rows)
+     - 55.62 um (198 core rows), from the die's 1.6:1
+   * - width
+     - 162.00 um (core 159.84 um)
+     - 62.21 um (core 60.05 um)
+   * - core
+     - 10,789 um2
+     - 3,210 um2
+   * - outline (die)
+     - 162.00 x 69.66 um
+     - 62.21 x 55.62 um
+
+The slice keeps its height and takes the width that its core needs. The die
+is then 344.00 um wide, and 1.6:1 sets its height to 215.0 um, which leaves
+the hub 55.62 um once the rows are rounded. The hub takes the width that its
+core needs at that height. The die is 344.00 x 214.94 um (1.600:1).
 
 Slice floorplan
 ---------------

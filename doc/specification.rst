@@ -442,7 +442,7 @@ With these estimates the die would be 4 + 140 + 12 + 140 + 4 = 300 um wide
 and 6 + 56 + 4 + 55.5 + 4 + 56 + 6 = 187.5 um tall, a 1.6:1 rectangle. The
 first synthesis gave a larger slice and a much smaller hub than estimated, so
 the outlines were set from the synthesized areas and reshaped to keep 1.6:1.
-The die is 329.20 x 205.76 um, and the Physical design chapter derives it.
+The die is 344.00 x 214.94 um, and the Physical design chapter derives it.
 
 The top's port buffers are counted in layout, not in synthesis. Each port
 that switches gets one: 67 rasterizer, 282 blender, 4 x 434 dispatch,

@@ -14,8 +14,9 @@ Outline
 -------
 
 The outline follows from the partitions' outlines, which the partition flows
-own (Physical Design chapter, section Outlines). The slice is 154.60 x
-69.66 um and the hub 66.26 x 46.44 um.
+own (Physical Design chapter, section Outlines). After the correction from
+the first routed pass, the slice is 162.00 x 69.66 um and the hub 62.21 x
+55.62 um.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +25,17 @@ own (Physical Design chapter, section Outlines). The slice is 154.60 x
      - derivation
      - value
    * - die width
-     - 4 + 154.60 + 12 + 154.60 + 4
-     - 329.20 um
+     - 4 + 162.00 + 12 + 162.00 + 4
+     - 344.00 um
    * - die height
-     - 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6
-     - 205.76 um
+     - 6 + 69.66 + 4 + 55.62 + 4 + 69.66 + 6
+     - 214.94 um
    * - aspect ratio
-     - 329.20 / 205.76
+     - 344.00 / 214.94
      - 1.600:1
    * - core
      - die inset by 0.54 um (two rows)
-     - 328.12 x 204.68 um
+     - 342.92 x 213.86 um
 
 The 4 um margins at the west and east edges hold the clock trunk and the port
 buffers, and the 6 um margins at the north and south edges hold the buffers
@@ -42,10 +43,11 @@ of the core interface ports. The 12 um channel between the two slices of a
 row and the 4 um channels between the hub and the slices are plain channels.
 
 The partition outlines were shaped for the specification's 1.6:1 rectangle.
-The first estimate of 140 x 56 um slices gave a 300 x 187.5 um die, but the
-slice needs 10,197 um2 of core, so the die grew to 329.20 x 205.76 um at the
-same ratio. The placed channel between the two slices of a row is 11.72 um,
-because partition positions are rounded to the 0.432 um grid below.
+The first estimate of 140 x 56 um slices gave a 300 x 187.5 um die. The
+slices' synthesized area took it to 329.20 x 205.76 um, and the routed area
+of the first full pass to 344.00 x 214.94 um, at the same ratio. The placed
+channel between the two slices of a row is under 12 um, because partition
+positions are rounded to the 0.432 um grid below.
 
 Partition placement
 -------------------

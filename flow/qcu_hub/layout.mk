@@ -1,6 +1,6 @@
 # floorplan
-export DIE_AREA = 0 0 66.258 46.44
-export CORE_AREA = 1.08 1.08 65.178 45.36
+export DIE_AREA = 0 0 62.208 55.62
+export CORE_AREA = 1.08 1.08 61.128 54.54
 export FOOTPRINT_TCL = flow/qcu_hub/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/qcu_hub/macros.tcl
@@ -23,6 +23,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/qcu_hub/clock.tcl
 export POST_CTS_TCL = flow/clock_post.tcl
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 export QCU_SDC = constraints/qcu_hub.sdc
 
 # routing and finish

@@ -1,6 +1,6 @@
 # floorplan
-export DIE_AREA = 0 0 154.602 69.66
-export CORE_AREA = 1.08 1.08 153.522 68.58
+export DIE_AREA = 0 0 162.0 69.66
+export CORE_AREA = 1.08 1.08 160.92 68.58
 export FOOTPRINT_TCL = flow/qcu_slice/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/qcu_slice/macros.tcl
@@ -23,6 +23,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/qcu_slice/clock.tcl
 export POST_CTS_TCL = flow/clock_post.tcl
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
 export QCU_SDC = constraints/qcu_slice.sdc
 
 # routing and finish
