@@ -1,10 +1,14 @@
 include = "signoff/qcu_slice.limits.toml"
 design = "designs/qcu_slice.json"
 
+# the flow's run, as make's RUN
+[vars]
+run = "base"
+
 [files]
-synth = "build/flow/qcu_slice/base/results/1_2_yosys.v"
-odb = "build/flow/qcu_slice/base/results/6_final.odb"
-gds = "build/flow/qcu_slice/base/results/6_final.gds"
+synth = "build/flow/qcu_slice/$run/results/1_2_yosys.v"
+odb = "build/flow/qcu_slice/$run/results/6_final.odb"
+gds = "build/flow/qcu_slice/$run/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -51,3 +55,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and chained after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic; the port keeps every partition's test interface alike"
