@@ -416,3 +416,177 @@ as well as buffers. On the same route1 databases it then reads 55.0% for the
 slice and 60.1% for the hub, both misses, and 8 whole chains at each level
 (5,096 and 1,559 flops). The hub's width miss remains, since the check's
 limit already belongs to the corrected outlines of run pass2.
+
+Flat timing and clock insertion
+-------------------------------
+
+Two OpenSTA scripts time the whole hierarchy flat, with the top's netlist
+linked to the final netlists of ``qcu_slice`` and ``qcu_hub``. Each level's
+SPEF is read at both corners, the slice's once for each of ``u_slice0`` to
+``u_slice3``. The top's constraints of the mode are read last, with clocks
+propagated. ``make flat-timing`` reports setup at the slow corner and hold at
+both, and ``make clock-insertion`` reports the late clock arrival at every
+flop and macro clock pin. Both run ``func`` and ``shift``, write to
+``build/flat`` and exit non-zero on a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - inputs
+     - a missing netlist or SPEF fails
+   * - warnings
+     - more than 10 while linking, reading the SPEF or reading the constraints fail
+   * - parasitics
+     - more than 10 drivers with loads and without parasitics fail, at each corner
+   * - slack
+     - any negative setup or hold slack fails
+   * - crossings
+     - no timed path from the hub into a slice's registers, or back, fails
+   * - insertion
+     - over 600 ps fails (``QCU_INSERTION_LIMIT``), at each corner and clock
+   * - skew
+     - over 100 ps fails (``QCU_SKEW_LIMIT``), at each corner and clock
+   * - levels
+     - a level without a ``clk`` sink fails
+
+Insertion is the late arrival, with the 5% late derate and the port driver in,
+as the specification counts it. Skew is the spread of those late arrivals, so
+early and late derates are not mixed. Macro clock pins get the 10% derate of
+a typical-only view at both levels, since the top's constraints name only the
+top's own macros.
+
+Two behaviours of OpenSTA 3.1 needed a workaround. A ``read_spef`` with a
+corner and no name starts that corner's parasitics afresh, so each later read
+of the corner names it. The clock gates' falling arcs carry the condition
+``(ENA) + (!ENA * SE)``, and with ``scan_en`` held at 1 the clock stopped at
+every gate (1,631 sinks in ``shift`` instead of 28,621). The sequential
+libraries are therefore copied to ``build/flat/liberty`` without that line.
+
+Development data
+~~~~~~~~~~~~~~~~
+
+No routed top exists yet. The top's netlist was written from the placed
+``3_place.odb`` of ``build/topflow``, which has no clock tree, and the
+partitions were those of run route1. With no top SPEF, the scripts were run
+with ``QCU_FLAT_NO_TOP_SPEF=1``, which reads no parasitics for the top's own
+nets. The make targets clear that variable. Loading took 145 to 180 s with
+2 threads. The numbers below show that the scripts work, not the design's
+timing, because the top's clock is one unbuffered net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow
+     - fast
+   * - ``clk`` insertion, ``func``
+     - 1,701.9 to 2,575.5 ps
+     - 761.1 to 1,154.3 ps
+   * - ``clk`` skew, ``func``
+     - 873.6 ps
+     - 393.2 ps
+   * - ``clk`` sinks (top, each slice, hub)
+     - 6,629, 5,108, 1,560
+     - same
+   * - ``apb_pclk`` insertion and skew
+     - 127.7 ps, 0 ps (81 sinks)
+     - 61.7 ps, 0 ps
+   * - ``shift``
+     - as ``func``
+     - as ``func``
+
+The 28,621 ``clk`` sinks include 59 macro clock pins (the read and write
+clocks of the 24 slice banks and 5 reorder banks, and the hub's table).
+Collecting the arrivals at both corners took about 68 s after loading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack
+     - violating endpoints
+     - hub to slice, slice to hub
+     - time
+   * - ``func`` setup, slow
+     - -1,303.9 ps
+     - 13,371
+     - 158.4 ps, 3.1 ps
+     - 117 s
+   * - ``func`` hold, slow
+     - -1,117.7 ps
+     - 25,777
+     - -363.1 ps, -126.2 ps
+     - 124 s
+   * - ``func`` hold, fast
+     - -482.7 ps
+     - 22,575
+     - -113.6 ps, 0.7 ps
+     - 126 s
+   * - ``shift`` setup, slow
+     - -1,327.0 ps
+     - 2
+     - 4,158.4 ps, 4,003.1 ps
+     - 106 s
+   * - ``shift`` hold, slow
+     - -1,117.7 ps
+     - 25,776
+     - -363.1 ps, -126.2 ps
+     - 111 s
+   * - ``shift`` hold, fast
+     - -482.7 ps
+     - 22,574
+     - -113.6 ps, 0.7 ps
+     - 121 s
+
+The misses come from the missing clock tree. The top's registers are clocked
+up to 2.6 ns late at the slow corner, and the mean arrival that the
+constraints give the ports moves with them. The two ``shift`` setup misses
+are the ``rst_n`` paths under their 1 ns bound, whose input delay starts at
+that mean arrival (2,266.8 ps). The scripts run through in both modes, find
+paths across the partitions in both directions and fail as they should.
+
+The arrival extraction was checked on the route1 slice alone, with its own
+constraints in ``func``. The mean of the early and late arrivals came out at
+261.2 ps (slow) and 156.4 ps (fast). The slice's own sign-off report gives
+261.1 ps and 156.4 ps. The late arrivals there span 250.8 to 331.8 ps at the
+slow corner (81.1 ps), over the partition's 250 ps share of insertion. Inside
+the flat run each slice spreads over 123.3 ps, because its clock pin is
+driven by the top's unbuffered net.
+
+Failures on bad input
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bad input
+     - result
+   * - ``make -f scripts/flat.mk flat-timing RUN=route1``
+       ``QCU_TOP_NETLIST=build/flat/dev/qcu_top_place.v``
+     - no top SPEF
+     - FAIL in both modes, ``QCU_TOP_SPEF: .../6_final.spef does not exist``
+   * - the same for ``clock-insertion``
+     - no top SPEF
+     - FAIL in both modes, the same message
+   * - ``clock_insertion.tcl`` with ``QCU_SKEW_LIMIT=1`` and
+       ``QCU_INSERTION_LIMIT=100000``, ``shift``
+     - limit that no tree meets
+     - FAIL, ``clk`` skew 873.6 ps (slow) and 393.2 ps (fast), ``skew over 1 ps``,
+       with insertion not flagged
+
+Both make runs were given ``QCU_FLAT_NO_TOP_SPEF=1`` too and still asked for
+the SPEF, since the targets clear it. The slack and insertion failures above
+are failures on bad input of their own, as the placed top has no tree.
+
+Not run
+~~~~~~~
+
+* Nothing was run on a routed top, and no run passed. Every figure above
+  belongs to a placed top without a tree and without parasitics.
+* The pass2 partitions were not read, as their runs are still in progress.
+* The make targets were run only to the missing-SPEF failure.
+* A partition alone was timed only for its clock arrivals, not for slack.
+* The typical corner is not timed.
