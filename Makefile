@@ -93,13 +93,27 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_RESULTS)/6_final.odb flow/write_views.tcl
 	  QCU_VIEWS=$$($(1)_DIR)/views run
 	$(call orfs,$(1)) CORNERS=slow RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow \
 	  QCU_VIEWS=$$($(1)_DIR)/views run
+	$(call orfs,$(1)) CORNERS=typ TYP_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_typ QCU_VIEWS=$$($(1)_DIR)/views run
+
+# routed ECO
+# the ECO run starts as a copy of the routed run ECO_FROM. timing is repaired
+# by its extracted parasitics and only the changed nets are routed again.
+$(2)-eco:
+	test -n "$(ECO_FROM)" && test "$(ECO_FROM)" != "$(RUN)" && test -f $(BUILD)/$(1)/$(ECO_FROM)/results/6_final.odb
+	rm -rf $$($(1)_DIR)
+	cp -a $(BUILD)/$(1)/$(ECO_FROM) $$($(1)_DIR)
+	rm -rf $$($(1)_DIR)/views
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_eco run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report do-gds
 
 $$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl
 	$(call orfs,$(1)) RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_image \
 	  QCU_IMAGE=$$@ run
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-report $(2)-check $(2)-image $(2)-cts $(2)-grt $(2)-finish \
-  $(2)-views $(2)-early
+  $(2)-views $(2)-early $(2)-eco
 $(2)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(2)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(2)-place: $$($(1)_RESULTS)/3_place.odb
@@ -123,6 +137,8 @@ $(eval $(call block_rules,qcu_hub,hub,$(QCU_HUB_RTL)))
 
 include flow/qcu_top/rules.mk
 include tests/sim.mk
+include scripts/level_checks.mk
+include scripts/flat.mk
 
 # continuous integration
 .PHONY: ci images signoff
@@ -131,9 +147,8 @@ ci:
 
 images: slice-image hub-image top-image
 
-signoff: slice-finish hub-finish
-	signoff run signoff/qcu_slice.toml
-	signoff run signoff/qcu_hub.toml
+signoff:
+	RUN=$(RUN) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 .PHONY: FORCE
 FORCE:

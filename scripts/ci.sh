@@ -28,9 +28,9 @@ step() {
   record "$name" $?
 }
 
-# bench, mutants and lock at each level, beside the layout steps
+# bench, coverage, mutants and lock at each level, beside the layout steps
 for level in qcu_slice qcu_hub qcu_top; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants --out $out/function_$level \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out $out/function_$level \
     > "$out/function_$level.log" 2>&1 &
   eval "pid_$level=$!"
 done

@@ -1,0 +1,80 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+run=${RUN:-base}
+cores=${NUM_CORES:-8}
+top_build=build/top/$run
+top_results=$top_build/orfs/results/asap7/qcu_top/base
+log=build/signoff_logs/$run
+mkdir -p "$log"
+passed=0
+failed=0
+missed=()
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: pass $1"
+  else
+    failed=$((failed + 1))
+    missed+=("$1")
+    echo "signoff: FAIL $1 (log $log/$1.log)"
+    tail -5 "$log/$1.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  "$@" > "$log/$name.log" 2>&1
+  record "$name" $?
+}
+
+# two steps side by side
+pair() {
+  local first=$1
+  local second=$2
+  eval "$3" > "$log/$first.log" 2>&1 &
+  local first_pid=$!
+  eval "$4" > "$log/$second.log" 2>&1 &
+  local second_pid=$!
+  wait $first_pid
+  record "$first" $?
+  wait $second_pid
+  record "$second" $?
+}
+
+# layout of every level
+# the partitions build side by side, and the top then reads their views
+pair slice_layout hub_layout "make RUN=$run NUM_CORES=$cores slice-views" \
+  "make RUN=$run NUM_CORES=$((cores / 2)) hub-views"
+step top_layout make RUN=$run TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$run top-finish
+
+# the sign-off command at each level
+# the top's levels check reads the partitions' runs in build/signoff
+views=$top_build/views
+pair signoff_slice signoff_hub "signoff run signoff/qcu_slice.toml -j $cores -D run=$run --record" \
+  "signoff run signoff/qcu_hub.toml -j $((cores / 2)) -D run=$run --record"
+step signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
+  -D results=$top_results \
+  -D slice_lef=$views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
+  -D slice_slow_lib=$views/qcu_slice_slow.lib -D slice_fast_lib=$views/qcu_slice_fast.lib \
+  -D slice_typ_lib=$views/qcu_slice_typ.lib \
+  -D hub_slow_lib=$views/qcu_hub_slow.lib -D hub_fast_lib=$views/qcu_hub_fast.lib \
+  -D hub_typ_lib=$views/qcu_hub_typ.lib \
+  -D slice_gds=build/flow/qcu_slice/$run/results/6_final.gds \
+  -D hub_gds=build/flow/qcu_hub/$run/results/6_final.gds
+
+# the project's own checks
+step flat_timing make RUN=$run TOP_BUILD=$top_build flat-timing
+step clock_insertion make RUN=$run TOP_BUILD=$top_build clock-insertion
+step vt make RUN=$run TOP_BUILD=$top_build check-vt
+step channels make RUN=$run TOP_BUILD=$top_build check-channels
+step slice_routed make RUN=$run slice-check-routed
+step hub_routed make RUN=$run hub-check-routed
+step four_state make sim-four-state
+
+echo "signoff: ${missed[*]:-nothing} failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
