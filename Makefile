@@ -32,7 +32,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # a stage key holds the hash of its inputs and is rewritten only when that
 # hash changes, so a stage reruns on changed content and never on a new date.
-key = mkdir -p $(dir $@) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.$$$$ && \
+# only the contents count, not the paths, so that a copied run keeps its keys.
+key = mkdir -p $(dir $@) && { sha256sum $(1) | cut -d' ' -f1 && echo '$(2)'; } | sha256sum > $@.$$$$ && \
   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FLOW_SHARED_FLOORPLAN := flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -112,8 +113,13 @@ $$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl
 	$(call orfs,$(1)) RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_image \
 	  QCU_IMAGE=$$@ run
 
+$$($(1)_DIR)/$(1)_route.png: $$($(1)_RESULTS)/6_final.odb flow/save_image.tcl
+	$(call orfs,$(1)) RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=6_image \
+	  QCU_IMAGE_STAGE=6_final QCU_IMAGE=$$@ run
+
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-report $(2)-check $(2)-image $(2)-cts $(2)-grt $(2)-finish \
-  $(2)-views $(2)-early $(2)-eco
+  $(2)-views $(2)-early $(2)-eco $(2)-route-image
+$(2)-route-image: $$($(1)_DIR)/$(1)_route.png
 $(2)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(2)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(2)-place: $$($(1)_RESULTS)/3_place.odb
