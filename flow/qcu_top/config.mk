@@ -68,3 +68,8 @@ export QCU_PARTITION_LATENCY = qcu_slice $(shell cat $(dir $(SLICE_LEF))qcu_slic
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 export QCU_SDC = constraints/qcu_top_func.sdc
+
+# routing
+# the spine's channels need more rip-up rounds than the stock 30: a trial on
+# the first top cleared its overflow after 23 extra rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose

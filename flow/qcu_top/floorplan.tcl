@@ -55,7 +55,13 @@ place_macro -macro_name u_slice0 -location [list $west_x $north_y] -orientation 
 place_macro -macro_name u_slice1 -location [list $east_x $north_y] -orientation MX
 place_macro -macro_name u_slice2 -location [list $west_x $south_y] -orientation R0
 place_macro -macro_name u_slice3 -location [list $east_x $south_y] -orientation R0
-place_macro -macro_name u_hub -location [list $west_x $hub_y] -orientation R0
+
+# the hub stands 20 um in from the west edge. every west port (test, APB and
+# rasterizer) enters the spine band there, and with the hub flush at 4 um the
+# ports and their registers could reach it only through the 4 um channels,
+# which overflowed 12,000 times on M6 at global route.
+set hub_x [expr {$column * round(($west_x + 20.0) / $column)}]
+place_macro -macro_name u_hub -location [list $hub_x $hub_y] -orientation R0
 
 # reorder buffer row
 # The row is centred between the west and the east slices' merge outputs, on a
