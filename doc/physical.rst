@@ -235,10 +235,11 @@ Power grid
 ----------
 
 The grid has VDD and VSS rails on M1 and M2 along every row, straps on M5
-(0.12 um wide, 5.4 um pitch) and M6 (0.288 um wide, 5.4 um pitch), and vias at
+(0.12 um wide, 2.7 um pitch) and M6 (0.288 um wide, 5.4 um pitch), and vias at
 every crossing. The M6 straps are the partition's supply pins, which the top
-joins from M7. The macros' M4 supply pins are joined to the M5 straps that
-cross them.
+joins from M7. Over each macro and its halo the M5 straps stand every
+1.08 um, and the macros' M4 supply pins are joined to every M5 strap that
+crosses them.
 
 The pitch follows from the static drop that a partition may have, 0.5% of
 0.70 V or 3.5 mV. The slice draws about 15 mW in its cells at 1 GHz (placed
@@ -267,7 +268,15 @@ strap widths. With the vias the drop stays under 1 mV, well inside 3.5 mV. A
 pitch of 10.8 um on both layers would give about 2.6 mV before the vias, too
 close to the limit for a power figure that is still an estimate. The straps
 take 7% of
-the M5 tracks and 14% of the M6 tracks.
+the M5 tracks and 14% of the M6 tracks at these pitches.
+
+The first routed pass showed that the estimate missed the macros and the
+edges of the macro halos. Each 8.36 um bank crossed only one VDD strap of the
+5.4 um pitch, and its current went up one via stack, so the slice dropped
+1.43% at a bank. Beside the hub's memory, where the core straps stop at the
+halo, a clock buffer dropped 0.57%. The memory straps and the 2.7 um M5 pitch
+took the drop to 0.38% in the slice and 0.22% in the hub (run pass3), at
+14% of the M5 tracks.
 
 Taps are placed by the kit's script every 25 um in each row and at both ends
 of every row segment, within the kit's 30 um rule.

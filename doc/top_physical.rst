@@ -68,11 +68,11 @@ The script fails when a channel between partitions is wider than 12 um.
      - edge toward the spine
    * - ``u_slice0``
      - MX
-     - (3.888, 145.26)
+     - (3.888, 139.32)
      - south
    * - ``u_slice1``
      - MX
-     - (155.520, 145.26)
+     - (177.552, 139.32)
      - south
    * - ``u_slice2``
      - R0
@@ -80,16 +80,20 @@ The script fails when a channel between partitions is wider than 12 um.
      - north
    * - ``u_slice3``
      - R0
-     - (155.520, 5.94)
+     - (177.552, 5.94)
      - north
    * - ``u_hub``
      - R0
-     - (3.888, 86.16)
+     - (23.760, 79.68)
      -
 
 The west slices start at 3.888 um, the nearest grid point to 4 um. The east
 slices start at the last grid point that keeps the channel within 12 um,
-which leaves a channel of 11.632 um and an east margin of 4.48 um. The north
+which leaves a channel of 11.664 um and an east margin of 4.448 um. The hub
+stands 20 um in from the west slices' edge. Every west port (test, APB and
+rasterizer) enters the spine band beside it, and with the hub flush at 4 um
+those ports and their registers reached the spine only through the 4 um
+channels, which the first global route of the top could not clear. The north
 pair is mirrored about the horizontal axis, so that every slice has its core
 interface (``disp_``, ``ret_``) on the outer edge of the die and its hub and
 merge interface (``in_``, ``out_``) on the edge that faces the spine.
@@ -100,7 +104,7 @@ Reorder buffer row
 The five ``fakeregfile_128x64`` banks (8.36 x 33.60 um) stand in one row. The
 row is centred between the merge outputs of the west slices and those of the
 east slices. The floorplan script takes the mean position of each group's
-``out_`` pins and rounds their midpoint to a multiple of 25 um (200 um), so
+``out_`` pins and rounds their midpoint to a multiple of 25 um (225 um), so
 that the row falls between two bump columns.
 The row is centred vertically on the die, which lies between two bump rows.
 All bank pins are on the west edge on M4, so banks 0, 2 and 4 are mirrored
@@ -113,9 +117,9 @@ bank 4 faces its own channel on its east side.
    * - quantity
      - value
    * - row width
-     - 5 x 8.36 + 3 x 5.40 = 58.00 um, from 171.07 to 229.07 um
+     - 5 x 8.36 + 3 x 5.40 = 58.00 um, from 196.13 to 254.13 um
    * - row height
-     - 33.60 um, from 86.16 to 119.76 um
+     - 33.60 um, from 90.72 to 124.32 um
    * - pin channel
      - 5.40 um, for the write data, read data and address registers of two banks
    * - orientations, west to east
@@ -265,22 +269,30 @@ Clock plan
 ----------
 
 ``clk`` enters at the south-west corner, where the GPU clock spine ends. A
-trunk of ``BUFx12`` buffers about every 25 um runs north in the west margin
+trunk of ``BUFx16f`` buffers about every 45 um runs north in the west margin
 to the channel under the hub, east along that channel to the hub's east edge
-and on to a root buffer at the die centre (150.0, 113.64) um. From the root:
+and on to a root buffer at the die centre (172.0, 107.5) um. At a 25 um pitch
+the buffers' own delay brought the root to 320 ps, and five buffers at 45 um
+brought it to about 240 ps. From the root:
 
 - four equal branches, one to the clock pin of each slice at the middle of its
   inner edge, each with one buffer in the spine, clear of the hub and the
   reorder buffer row, and one in the channel beside the pin. The four pins
   lie at the same distance from the root, so equal branches give the
   north-east slice the same arrival as the south-west one;
-- one branch to the hub's clock pin at the middle of its east edge, shorter,
-  and padded with delay cells to the slices' arrival after the tree is built;
-- one net for the top's own registers and clock gates, on which the tree
-  builder builds a balanced tree. The reorder buffer banks' clock pins are
-  taken off the tree before it is built and hung on the nearest register leaf
-  afterwards, so that the banks are clocked with the registers that feed and
-  read them.
+- one branch to the hub's clock pin at the middle of its east edge;
+- one net for the top's own registers and clock gates, which the shared trunk
+  script splits into a free root and a gate trunk, as in the partitions, and
+  on whose nets the tree builder builds the trees. The reorder buffer banks'
+  clock pins are taken off the tree before it is built and hung on the
+  nearest register leaf afterwards.
+
+After the tree, ``flow/qcu_top/level_balance.tcl`` evens the levels out. Each
+partition's views carry its mean insertion at the slow corner, measured when
+they are written. A partition branch counts as its pin's arrival plus that
+insertion, and the top's own registers as their mean arrival. Every branch
+that falls short of the latest gets ``BUFx4`` buffers ahead of its pin or
+ahead of the top's register root.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +312,8 @@ and on to a root buffer at the die centre (150.0, 113.64) um. From the root:
        the top's registers meet the partitions' registers
 
 ``flow/qcu_top/clock.tcl`` builds the trunk, the root and the branches and
-passes the top's register net, its gated nets and ``apb_pclk`` to the tree
-builder. It runs in the clock tree stage, after placement, and has not been
-run yet.
+passes the top's register nets, its gated nets and ``apb_pclk`` to the tree
+builder. The run records give the arrivals that it reached.
 
 Constraints
 -----------
