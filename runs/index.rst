@@ -142,6 +142,54 @@ are empty where the run stopped before the stage that measures them.
      - 1,039 hold cells
      -
      - :doc:`partition_route`
+   * - slice pass2
+     - ``a6afd25`` tree
+     - slice
+     - global route (stopped in detailed routing)
+     - -38 (flow, 20 ps margin)
+     - -577 (flow)
+     -
+     - 0
+     -
+     -
+     -
+     - :doc:`partition_pass3`
+   * - hub pass2
+     - ``a6afd25`` tree
+     - hub
+     - routed, GDS
+     - +32.7 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     - 1,712 um2 cells and macros
+     -
+     - :doc:`partition_pass3`
+   * - slice pass3
+     - ``fdd63c8``
+     - slice
+     - routed, GDS
+     - +10.8 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 28,106 logic cells, 4,886 hold cells
+     - 4,183.4
+     - :doc:`partition_pass3`
+   * - hub pass3, pass3eco
+     - ``fdd63c8``
+     - hub
+     - routed, GDS, SIGNOFF PASS
+     - +34.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 5,804 logic cells, 1,068 hold cells
+     - 994.6
+     - :doc:`partition_pass3`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

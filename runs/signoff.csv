@@ -15,3 +15,19 @@ qcu_hub,setup_slack_ns,0.034249
 qcu_hub,synth_cells,4109
 qcu_hub,timed_endpoints,6824
 qcu_hub,wire_length_um,28447.8
+qcu_slice,bench_b2b_quad_out_rate,1
+qcu_slice,bench_b2b_warp_issue_rate,0.25
+qcu_slice,bench_burst_quad_rate,0.925
+qcu_slice,bench_writeback_cycles,5
+qcu_slice,cell_area_um2,4187.81
+qcu_slice,core_area_um2,10789.2
+qcu_slice,die_area_um2,11284.9
+qcu_slice,excepted_endpoints,0
+qcu_slice,exceptions,4
+qcu_slice,hold_slack_ns,-0.007445
+qcu_slice,period_ns,1
+qcu_slice,power_mw,44.7083
+qcu_slice,setup_slack_ns,0.024914
+qcu_slice,synth_cells,22283
+qcu_slice,timed_endpoints,22606
+qcu_slice,wire_length_um,203891
