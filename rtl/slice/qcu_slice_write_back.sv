@@ -217,26 +217,22 @@ module qcu_slice_write_back
   logic [MAP_W-1:0]              map_selected;
   logic [2 * BEAT_W-1:0]         data_selected;
   logic [QUAD_ENTRY_W-1:0]       entry_selected;
-  logic [1:0][3:0][LANES-1:0]    set_match;
-  logic [3:0][LANES-1:0]         match;
+  logic [1:0][4 * LANES-1:0]     set_match;
+  logic [4 * LANES-1:0]          match;
   logic [3:0][RGBA_W-1:0]        rgba;
   logic [3:0][3:0]               coverage;
 
   assign map_selected = out_set ? map[1] : map[0];
   assign data_selected = out_set ? {capture[1][1], capture[1][0]} : {capture[0][1], capture[0][0]};
 
-  always_comb begin
-    logic [LANE_MAP_W-1:0]   lane;
-    logic [LANE_COUNT_W-1:0] lanes;
+  for (genvar s = 0; s < 2; s++) begin : g_match_set
+    for (genvar p = 0; p < 4; p++) begin : g_match_pixel
+      for (genvar l = 0; l < LANES; l++) begin : g_match_lane
+        logic [LANE_MAP_W-1:0] lane;
 
-    for (int s = 0; s < 2; s++) begin
-      lanes = map[s][TABLE_LSB +: LANE_COUNT_W];
-      for (int p = 0; p < 4; p++) begin
-        for (int l = 0; l < LANES; l++) begin
-          lane = map[s][LANE_MAP_W * l +: LANE_MAP_W];
-          set_match[s][p][l] = LANE_COUNT_W'(l) < lanes && lane[3:0] == out_index
-                             && lane[5:4] == 2'(p) && !lane[10];
-        end
+        assign lane = map[s][LANE_MAP_W * l +: LANE_MAP_W];
+        assign set_match[s][p * LANES + l] = LANE_COUNT_W'(l) < map[s][TABLE_LSB +: LANE_COUNT_W]
+                                          && lane[3:0] == out_index && lane[5:4] == 2'(p) && !lane[10];
       end
     end
   end
@@ -248,7 +244,7 @@ module qcu_slice_write_back
       rgba[p] = '0;
       coverage[p] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (match[p][l]) begin
+        if (match[p * LANES + l]) begin
           rgba[p] = rgba[p] | data_selected[RGBA_W * l +: RGBA_W];
           coverage[p] = coverage[p] | map_selected[LANE_MAP_W * l + 6 +: 4];
         end
