@@ -28,7 +28,13 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(SLICE_SLOW_LIB) $(HUB_SLOW_LIB) $(call PORT_DRIVER_LIB,SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(SLICE_FAST_LIB) $(HUB_FAST_LIB) $(call PORT_DRIVER_LIB,FF)
-export GDS_ALLOW_EMPTY = fake.* qcu_slice qcu_hub
+# the partitions' layouts go into the top's GDS. the memory models have no
+# layout, and the stand-in views of an early top have none either.
+PARTITION_RUN ?=
+SLICE_GDS ?= $(if $(PARTITION_RUN),build/flow/qcu_slice/$(PARTITION_RUN)/results/6_final.gds)
+HUB_GDS ?= $(if $(PARTITION_RUN),build/flow/qcu_hub/$(PARTITION_RUN)/results/6_final.gds)
+export ADDITIONAL_GDS = $(SLICE_GDS) $(HUB_GDS)
+export GDS_ALLOW_EMPTY = $(if $(PARTITION_RUN),fake.*,fake.*|qcu_slice|qcu_hub)
 
 # synthesis
 export ASAP7_USE_VT = LVT SLVT
@@ -73,3 +79,4 @@ export QCU_SDC = constraints/qcu_top_func.sdc
 # the spine's channels need more rip-up rounds than the stock 30: a trial on
 # the first top cleared its overflow after 23 extra rounds
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export PRE_FINAL_REPORT_TCL = flow/qcu_top/final_rc.tcl
