@@ -190,6 +190,30 @@ are empty where the run stopped before the stage that measures them.
      - 5,804 logic cells, 1,068 hold cells
      - 994.6
      - :doc:`partition_pass3`
+   * - top pass3
+     - ``f7607f8`` tree
+     - top
+     - global route, failed (12,521 overflows)
+     -
+     -
+     - +15 with margin (flow)
+     - 12,521
+     -
+     -
+     -
+     - :doc:`top_route`
+   * - top pass3b
+     - ``9624316``
+     - top
+     - routed, GDS
+     - 0 (sign-off, against the partition views); flat +14.5
+     - 0
+     - flat -10.5 at SS, -5.3 at FF
+     - 0
+     - 0 (router)
+     - 3,311 hold buffers
+     -
+     - :doc:`top_route`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -93,3 +93,9 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 gated_by = ["u_apb.u_acknowledge_sync.stage2"]
 reason = "read data is held stable by the core domain while its acknowledge is up, and the APB side samples it only once the synchronized acknowledge is seen"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped to scan flops at the floorplan and chained after global placement, as in the partitions"
