@@ -5,7 +5,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
 # parasitics of the routed block
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# one SPEF serves both corners, and each corner must be given it, or the fast
+# one reads no wires and shows hold misses that sign-off does not
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 report_worst_slack -max -digits 1
@@ -25,21 +29,18 @@ set before [eco_state $block]
 global_route -start_incremental
 
 # repair
-# sizing and buffering by the extracted parasitics, with the same margins as
-# the flow. only new, resized or moved cells are legalized.
+# slew and capacitance, setup, slew and capacitance again and hold, by the
+# extracted parasitics. the routed slice (run pass3) had hold buffers on long
+# wires over the 320 ps slew limit, and a Vt swap for setup put an SLVT gate
+# over its capacitance limit. margins of 10 ps and 10% left 14 scan enable
+# pins over the slew limit and a port hold path 0.06 ps short at sign-off.
+# with the routed cells locked, legalizing the new ones left two overlaps.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin 5
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+check_placement
 
 # wires of every net on a changed cell are routed again
 set changed_nets [dict create]

@@ -47,15 +47,19 @@ pair() {
 
 # layout of every level
 # the partitions build side by side, and the top then reads their views
+# each partition's routed run is followed by its ECO run, whose views the top reads
+eco=${run}eco
 pair slice_layout hub_layout "make RUN=$run NUM_CORES=$cores slice-views" \
   "make RUN=$run NUM_CORES=$((cores / 2)) hub-views"
-step top_layout make RUN=$run TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$run top-finish
+pair slice_eco hub_eco "make RUN=$eco ECO_FROM=$run NUM_CORES=$cores slice-eco slice-views" \
+  "make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 2)) hub-eco hub-views"
+step top_layout make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$eco top-finish
 
 # the sign-off command at each level
 # the top's levels check reads the partitions' runs in build/signoff
 views=$top_build/views
-pair signoff_slice signoff_hub "signoff run signoff/qcu_slice.toml -j $cores -D run=$run --record" \
-  "signoff run signoff/qcu_hub.toml -j $((cores / 2)) -D run=$run --record"
+pair signoff_slice signoff_hub "signoff run signoff/qcu_slice.toml -j $cores -D run=$eco --record" \
+  "signoff run signoff/qcu_hub.toml -j $((cores / 2)) -D run=$eco --record"
 step signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
   -D results=$top_results \
   -D slice_lef=$views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
@@ -63,16 +67,16 @@ step signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
   -D slice_typ_lib=$views/qcu_slice_typ.lib \
   -D hub_slow_lib=$views/qcu_hub_slow.lib -D hub_fast_lib=$views/qcu_hub_fast.lib \
   -D hub_typ_lib=$views/qcu_hub_typ.lib \
-  -D slice_gds=build/flow/qcu_slice/$run/results/6_final.gds \
-  -D hub_gds=build/flow/qcu_hub/$run/results/6_final.gds
+  -D slice_gds=build/flow/qcu_slice/$eco/results/6_final.gds \
+  -D hub_gds=build/flow/qcu_hub/$eco/results/6_final.gds
 
 # the project's own checks
-step flat_timing make RUN=$run TOP_BUILD=$top_build flat-timing
-step clock_insertion make RUN=$run TOP_BUILD=$top_build clock-insertion
-step vt make RUN=$run TOP_BUILD=$top_build check-vt
+step flat_timing make RUN=$eco TOP_BUILD=$top_build flat-timing
+step clock_insertion make RUN=$eco TOP_BUILD=$top_build clock-insertion
+step vt make RUN=$eco TOP_BUILD=$top_build check-vt
 step channels make RUN=$run TOP_BUILD=$top_build check-channels
-step slice_routed make RUN=$run slice-check-routed
-step hub_routed make RUN=$run hub-check-routed
+step slice_routed make RUN=$eco slice-check-routed
+step hub_routed make RUN=$eco hub-check-routed
 step four_state make sim-four-state
 
 echo "signoff: ${missed[*]:-nothing} failed"

@@ -60,3 +60,10 @@ reason = "scan flops are swapped in at the floorplan and chained after global pl
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no test-mode logic; the port keeps every partition's test interface alike"
+
+# warp descriptor header bits 47:31 are reserved and zero, see the Interface
+# chapter, section Warp descriptor
+[[allow]]
+what = "constant_output"
+names = ["disp_data[31]", "disp_data[32]", "disp_data[33]", "disp_data[34]", "disp_data[35]", "disp_data[36]", "disp_data[37]", "disp_data[38]", "disp_data[39]", "disp_data[40]", "disp_data[41]", "disp_data[42]", "disp_data[43]", "disp_data[44]", "disp_data[45]", "disp_data[46]", "disp_data[47]"]
+reason = "reserved warp descriptor header bits, driven to zero by the specification"

@@ -15,8 +15,12 @@ Every level is routed to GDS.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1869add` (write-back lane matches decided before
-the set select). From there on, an RTL change needs a reason from a report, a
+The RTL is frozen at commit `15fafc9`. Its last two changes came from these
+runs: the write-back lane matches are decided before the set select
+(`1869add`, a setup miss at global route), and they are built so that Icarus
+can elaborate them (`15fafc9`, the four-state simulation failed in CI;
+signoff's equiv and rtl checks find that text equal to the routed slice of run
+pass3eco). From freeze on, an RTL change needs a reason from a report, a
 review or a failing test. The outlines were corrected from the routed area of
 the first full pass before the freeze (slice 162.00 x 69.66 um, hub
 62.21 x 55.62 um, die 344.00 x 214.94 um).
