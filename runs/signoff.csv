@@ -31,3 +31,20 @@ qcu_slice,setup_slack_ns,0.024914
 qcu_slice,synth_cells,22283
 qcu_slice,timed_endpoints,22606
 qcu_slice,wire_length_um,203891
+qcu_top,bench_burst_quad_rate,0.9965
+qcu_top,bench_quad_in_rate,1
+qcu_top,bench_quad_out_rate,1.0003
+qcu_top,bench_quad_out_raw_rate,0.9767
+qcu_top,cell_area_um2,4659.87
+qcu_top,core_area_um2,73325.7
+qcu_top,die_area_um2,73939.4
+qcu_top,excepted_endpoints,434
+qcu_top,exceptions,10
+qcu_top,hold_slack_ns,0.00902
+qcu_top,max_delays_ns,1
+qcu_top,period_ns,1
+qcu_top,power_mw,232.136
+qcu_top,setup_slack_ns,0.045103
+qcu_top,synth_cells,16888
+qcu_top,timed_endpoints,39924
+qcu_top,wire_length_um,350952
