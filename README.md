@@ -45,7 +45,7 @@ the first full pass before the freeze (slice 162.00 x 69.66 um, hub
 | static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 3.63% on VDD and 3.94% on VSS | `signoff` ir | `9df01e5` |
 | mutants | 26 of 30, 14 of 20 in control | slice 29/17, hub 30/17, top 26/19 | `signoff --only mutants`, in CI | `645ec22` |
 | coverage | 90% of lines and branches | every level passes `signoff` coverage, in CI | | `25d5bc4` |
-| DRC, LVS | clean | slice and hub 0 DRC violations and LVS passed; top LVS passed, DRC still running at this commit | `signoff` drc, lvs | `9df01e5` |
+| DRC, LVS | clean | slice and hub 0 DRC violations and LVS passed; top 0 DRC violations and LVS passed | `signoff` drc, lvs | `9df01e5` |
 
 ## Layout
 
