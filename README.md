@@ -9,9 +9,10 @@ partition (`qcu_slice`), with 30 SRAM macros.
 
 ![routed top level](runs/qcu_top_small.png)
 
-The hub is **signed off** (`SIGNOFF PASS`, run pass3eco). The slice and the
-top are **not signed off**; their open checks are listed under Open below.
-Every level is routed to GDS.
+The hub is **signed off** (`SIGNOFF PASS`, run pass3eco, on the frozen RTL).
+The slice (`SIGNOFF OPEN`, every miss on the pending list) and the top
+(`SIGNOFF FAIL`) are **not signed off**; their open checks are listed under
+Open below. Every level is routed to GDS.
 
 ## RTL freeze
 
