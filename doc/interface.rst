@@ -578,9 +578,10 @@ but ``ID`` lives in the core domain. An access to one is carried across by a
 request and acknowledge handshake through two-stage synchronizers in each
 direction, so ``apb_pready`` stays low for several ``apb_pclk`` cycles (at most
 6 with both clocks running). An access to an address not in the table
-completes at once with ``apb_pslverr`` = 1 and read data zero. While the core
-domain is in reset, an access to a core-domain register completes with
-``apb_pslverr`` = 1, read data zero and no effect.
+completes after one wait state with ``apb_pslverr`` = 1 and read data zero.
+While the core domain is in reset, an access to a core-domain register
+completes in the same way and has no effect, once the APB domain has seen the
+reset through its synchronizer, which takes up to 4 ``apb_pclk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -675,5 +676,8 @@ The APB domain learns that the core domain has left reset through a
 two-stage synchronizer, so an access to a core-domain register that starts
 within 4 ``apb_pclk`` cycles after the core domain leaves reset may still
 complete with ``apb_pslverr`` = 1. Such an access may nevertheless have taken
-effect, so software repeats a write that failed in that window. An access that
-started before the core domain left reset never takes effect.
+effect, so software repeats a write that failed in that window. An access whose
+request reaches the core domain while it is in reset never takes effect. The
+request needs two ``clk`` edges to cross, so with a reset shorter than one
+``apb_pclk`` period an access whose setup phase fell inside the reset may
+still arrive after it and take effect.

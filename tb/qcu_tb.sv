@@ -555,10 +555,22 @@ module qcu_tb;
 
   // APB master
 
+  // what each rising edge of apb_pclk sampled, for the master to act on at the falling edge
+  bit apb_edge_ready;
+  bit apb_edge_error;
+  logic [31:0] apb_edge_data;
+  bit apb_edge_pin_low;
+  longint apb_edge_cycle = 0;
+
   always @(posedge apb_pclk) begin
     apb_cycle++;
     if (apb_quiet(apb_cycle) && apb_pready)
       fail("apb_pready high in APB reset");
+    apb_edge_ready = apb_pready;
+    apb_edge_error = apb_pslverr;
+    apb_edge_data = apb_prdata;
+    apb_edge_pin_low = apb_pin_low;
+    apb_edge_cycle = cycle;
   end
 
   // one process runs every APB access, so that the sequence code stays small
@@ -575,7 +587,7 @@ module qcu_tb;
   int apb_waits;
   bit apb_abandoned;
   bit apb_keep_through_reset = 1'b0;
-  longint apb_setup_cycle = 0;
+  longint apb_access_cycle = 0;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] value,
                             output logic [31:0] read_data, output bit error, output int waits);
@@ -602,30 +614,33 @@ module qcu_tb;
       apb_served++;
     end
 
+  // the master changes its pins at the falling edge of apb_pclk, away from the edge that samples
+  // them, and acts at the next falling edge on what the rising edge in between sampled
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] value,
                               output logic [31:0] read_data, output bit error, output int waits);
-    @(posedge apb_pclk);
+    @(negedge apb_pclk);
     apb_abandoned = 1'b0;
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= value;
-    @(posedge apb_pclk);
-    apb_setup_cycle = cycle;
-    apb_penable <= 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
     waits = 0;
     read_data = '0;
     error = 1'b0;
     forever begin
-      @(posedge apb_pclk);
-      if (apb_pin_low && !apb_keep_through_reset) begin
+      @(negedge apb_pclk);
+      if (waits == 0)
+        apb_access_cycle = apb_edge_cycle;
+      if (apb_edge_pin_low && !apb_keep_through_reset) begin
         apb_abandoned = 1'b1;
         break;
       end
-      if (apb_pready) begin
-        read_data = apb_prdata;
-        error = apb_pslverr;
+      if (apb_edge_ready) begin
+        read_data = apb_edge_data;
+        error = apb_edge_error;
         break;
       end
       waits++;
@@ -634,8 +649,8 @@ module qcu_tb;
         break;
       end
     end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic apb_read_expect(logic [11:0] address, logic [31:0] wanted, string what);
@@ -911,11 +926,12 @@ module qcu_tb;
     bit error;
     int waits;
     apb_access(1'b0, ADDR_CONTROL, '0, data, error, waits);
-    if (!error || data !== '0)
-      fail($sformatf("CONTROL read in core reset: data %h error %0d", data, error));
+    if (!error || data !== '0 || waits > 6)
+      fail($sformatf("CONTROL read in core reset: data %h error %0d waits %0d", data, error, waits));
+    // the read may still find the reset on its way through the synchronizer, the write cannot
     apb_access(1'b1, ADDR_CONTROL, 32'h77, data, error, waits);
-    if (!error)
-      fail("CONTROL write in core reset completed without error");
+    if (!error || waits != 1)
+      fail($sformatf("CONTROL write in core reset: error %0d waits %0d", error, waits));
     apb_read_expect(ADDR_ID, ID_VALUE, "ID in core reset");
   endtask
 
@@ -948,7 +964,7 @@ module qcu_tb;
     logic [31:0] previous;
     bit error;
     bit write_error;
-    bit setup_in_reset;
+    bit request_in_reset;
     int waits;
     previous = age_limit;
     $display("crossing round: %s reset at offset %0d, %s, cycle %0d", core_side ? "core" : "APB",
@@ -966,8 +982,9 @@ module qcu_tb;
       end
     join
     write_error = write && error && !apb_abandoned;
-    // the core domain is in reset from the 4th clk edge after the pin falls to the 4th after it rises
-    setup_in_reset = apb_setup_cycle < core_release + 4;
+    // the request is raised at the first edge of the access phase and takes two clk edges to cross,
+    // so one raised by the 2nd clk edge after the pin rises is seen before the core leaves reset
+    request_in_reset = apb_access_cycle <= core_release + 2;
 
     if (apb_abandoned) begin
     end else if (!write && !error && data !== previous && data !== 32'h20) begin
@@ -988,9 +1005,9 @@ module qcu_tb;
       fail($sformatf("access after a reset at offset %0d failed", offset));
     if (core_side && write && !write_error && data !== 32'h20 && data !== 32'h41 + 32'(offset % 7))
       fail($sformatf("CONTROL %h after a write across a core reset", data));
-    // a write that started before the core domain left reset and failed either never reached it
-    // or was undone by the reset; one that started later may have taken effect
-    if (core_side && write_error && setup_in_reset && data !== 32'h20)
+    // a failed write whose request was seen before the core domain left reset either never reached
+    // it or was undone by the reset; one raised later may have taken effect
+    if (core_side && write_error && request_in_reset && data !== 32'h20)
       fail($sformatf("CONTROL %h after a write that failed across a core reset", data));
     if (!core_side && data !== previous && data !== 32'h41 + 32'(offset % 7))
       fail($sformatf("CONTROL %h after an APB reset, expected %h or the new value", data, previous));
@@ -1323,7 +1340,7 @@ module qcu_tb;
         apb_read_expect(ADDR_CONTROL | 12'h3, 32'h0, "CONTROL with low address bits");
         foreach (bad_addresses[i]) begin
           apb_access(bad_addresses[i][12], bad_addresses[i][11:0], 32'hFFFF_FFFF, data, error, waits);
-          if (!error || data !== '0 || waits != 0)
+          if (!error || data !== '0 || waits != 1)
             fail($sformatf("address %h: error %0d data %h waits %0d", bad_addresses[i][11:0],
                            error, data, waits));
         end
