@@ -26,3 +26,14 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks 
 # the two clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+# reserved warp header bits
+# The slices drive warp descriptor bits 47:31 to zero, and their views carry
+# no arc to those pins. Holding them at zero leaves no untimed path to the
+# dispatch ports.
+set reserved_bits {}
+for {set bit 31} {$bit <= 47} {incr bit} {
+  lappend reserved_bits "u_slice*/disp_data\[$bit\]"
+}
+# the slices tie reserved header bits to zero
+set_case_analysis 0 [get_pins $reserved_bits]

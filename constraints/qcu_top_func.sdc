@@ -5,10 +5,22 @@ set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk apb_pclk}]
 
 # mode
-# functional mode holds scan shift and test mode off
-set_case_analysis 0 [get_ports scan_en]
-# functional mode holds scan shift and test mode off
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow reads these constraints without a mode and leaves scan_en
+# and test_mode free, so that the scan enable net is buffered and shift paths
+# get hold repair. Sign-off and flat timing name the mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # functional mode holds scan shift and test mode off
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode holds scan shift and test mode off
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # The flow times the scan enable and test mode trees over the shift period
+  # of five clk cycles, which the shift mode signs off in full. At one cycle
+  # their 7,600 loads left 150 ps of setup misses that repair chased (run pass4).
+  set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
+  # hold stays at the launch edge, as in the shift mode
+  set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
+}
 
 source constraints/qcu_top_common.sdc
 

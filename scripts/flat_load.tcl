@@ -158,6 +158,7 @@ flat_counted "parasitics" {
 # arrival, which needs the built tree and the parasitics before they are read.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::flat_mode
 flat_counted "constraints" {
   read_sdc constraints/qcu_top_$::flat_mode.sdc
 }
