@@ -99,14 +99,21 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_RESULTS)/6_final.odb flow/write_views.tcl
 
 # routed ECO
 # the ECO run starts as a copy of the routed run ECO_FROM. timing is repaired
-# by its extracted parasitics and only the changed nets are routed again.
+# by its extracted parasitics and only the changed nets are routed again. a
+# second round reads the parasitics of the first one's routing: the slice's
+# first round (run pass3ecob) left port hold paths 8 ps short that its own
+# estimate had passed.
 $(2)-eco:
 	test -n "$(ECO_FROM)" && test "$(ECO_FROM)" != "$(RUN)" && test -f $(BUILD)/$(1)/$(ECO_FROM)/results/6_final.odb
 	rm -rf $$($(1)_DIR)
 	cp -a $(BUILD)/$(1)/$(ECO_FROM) $$($(1)_DIR)
 	rm -rf $$($(1)_DIR)/views
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/6_eco.sdc
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
 	  RUN_LOG_NAME_STEM=6_eco run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report
+	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_eco2 run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report do-gds
 
 $$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl

@@ -1,7 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # the filled database is the router's own output. routed again from the final
 # database, the unchanged hub (run pass3) showed 196 violations.
-load_design 6_1_fill.odb 6_1_fill.sdc
+# the constraints are the project's own, read again once the parasitics are in.
+# the flow's written copy fixes each port budget to a register chosen at the
+# tree step, and the slice (run pass3eco) then missed sign-off's port hold by
+# 7.4 ps at FF.
+load_design 6_1_fill.odb 6_eco.sdc
 set block [ord::get_db_block]
 
 # parasitics of the routed block
@@ -11,9 +15,22 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(QCU_SDC)
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# a routed block that meets every limit is left as it is
+# routing again after changes made only for margin stopped the hub (run
+# pass3ecob) with DRT-1231 on a pin far from any change
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]} {
+  utl::info FLW 940 "eco: no slack, slew or capacitance miss, the routed database stands"
+  exit
+}
 
 # instances as routed
 proc eco_state {block} {
@@ -28,6 +45,31 @@ remove_fillers
 set before [eco_state $block]
 global_route -start_incremental
 
+# inputs that reach logic with no buffer
+# only hold repair puts cells on a scan input's net, so the top (run pass4)
+# had a scan input straight on its chain's first flop. such an input gets a
+# buffer beside its pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk apb_pclk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    lassign [$bterm getFirstPinLocation] found x y
+    set unit [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name eco_port -net_name eco_port_net
+    utl::info FLW 941 "eco: buffer on input [$bterm getName]"
+  }
+}
+
 # repair
 # slew and capacitance, setup, slew and capacitance again and hold, by the
 # extracted parasitics. the routed slice (run pass3) had hold buffers on long
@@ -35,14 +77,102 @@ global_route -start_incremental
 # over its capacitance limit. margins of 10 ps and 10% left 14 scan enable
 # pins over the slew limit and a port hold path 0.06 ps short at sign-off.
 # with the routed cells locked, legalizing the new ones left two overlaps.
+# hold repair put a delay cell on a scan enable branch (run pass3eco, 428 ps
+# at 14 pins), so slew is repaired once more after it and hold checked again.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 10
+
+# capacitance misses that repair_design leaves
+# AOI21 has no size above x1, and repair_design does not buffer a routed net
+# (run pass3ecob, _28793_ at 24.5 fF against 23.04). Loads more than 5 um from
+# such a driver move behind a buffer beside it.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set misses [sta::redirect_string_end]
+foreach line [split $misses "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set driver [$block findInst $inst_name]
+  if {$driver eq "NULL"} {
+    set driver [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 934 "eco: no instance $inst_name"
+  }
+  set net [[$driver findITerm $pin_name] getNet]
+  lassign [$driver getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {[$iterm isInputSignal] && abs($load_x - $x) + abs($load_y - $y) > 5 * [$block getDbUnitsPerMicron]} {
+      lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $far] > 0} {
+    set unit [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $far \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name eco_cap -net_name eco_cap_net
+    utl::info FLW 933 "eco: [llength $far] loads of $inst_name/$pin_name behind a buffer"
+  }
+}
+
+# hold misses that repair_timing leaves
+# repair_timing stopped with RSZ-0064 and left five port paths of the slice
+# 8 ps short at FF (run pass3ecob). Each endpoint still under the margin gets
+# a delay cell ahead of it, sized to the shortfall, where its setup slack
+# allows.
+sta::redirect_string_begin
+report_checks -path_delay min -format end -slack_max 10 -group_path_count 200 -endpoint_path_count 1
+set misses [sta::redirect_string_end]
+foreach line [split $misses "\n"] {
+  if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin_name slack]} {
+    continue
+  }
+  set pin [sta::find_pin $pin_name]
+  set shortfall [expr {10.0 - $slack}]
+  set cell [expr {$shortfall <= 12 ? "HB1xp67" : $shortfall <= 22 ? "HB2xp67" : $shortfall <= 28 ? "HB3xp67" : "HB4xp67"}]
+  if {[get_property $pin slack_max] < 3.0 * $shortfall + 20.0} {
+    utl::warn FLW 935 [format "eco: %s is %.1f ps short of hold, and its setup slack is too small for a delay cell" $pin_name $shortfall]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set unit [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name eco_hold -net_name eco_hold_net
+  utl::info FLW 936 [format "eco: %s before %s, %.1f ps short of hold" $cell $pin_name $shortfall]
+}
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 detailed_placement
 check_placement
 
 # wires of every net on a changed cell are routed again
+# as a precaution the nets of every cell within 2 um of a changed one are
+# routed again too, so that no old wire crowds a pin beside a moved cell
+proc eco_nets {inst nets_name} {
+  upvar $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set unit [$block getDbUnitsPerMicron]
+set bin [expr {5 * $unit}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
 set changed_nets [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -52,10 +182,24 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
+  if {$changed <= 50} {
+    utl::info FLW 937 "eco: changed [[$inst getMaster] getName] $name"
+  }
+  eco_nets $inst changed_nets
+  set box [$inst getBBox]
+  set near [expr {2 * $unit}]
+  for {set i [expr {([$box xMin] - $near) / $bin - 1}]} {$i <= ([$box xMax] + $near) / $bin} {incr i} {
+    for {set j [expr {([$box yMin] - $near) / $bin - 1}]} {$j <= ([$box yMax] + $near) / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} {
+        continue
+      }
+      foreach other [dict get $bins $i,$j] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $near && [$other_box xMin] <= [$box xMax] + $near
+            && [$other_box yMax] >= [$box yMin] - $near && [$other_box yMin] <= [$box yMax] + $near} {
+          eco_nets $other changed_nets
+        }
+      }
     }
   }
 }

@@ -35,7 +35,7 @@ $(TOP_BUILD)/shells/qcu_hub.v: $(TOP_HUB_RTL)
 	$(call top_shell,qcu_hub)
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-image top-sources top-early top-clean \
-  top-cts top-grt top-finish
+  top-cts top-grt top-finish top-eco
 
 top-views: $(TOP_BUILD)/views/qcu_slice.lef
 
@@ -71,6 +71,22 @@ top-grt: top-cts
 
 top-finish: top-grt
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" finish
+
+# routed ECO
+# a copy of the routed top in TOP_ECO_FROM is repaired by its extracted
+# parasitics in two rounds, as the partitions are (flow/eco_timing.tcl)
+TOP_ECO_FROM ?=
+top-eco:
+	test -n "$(TOP_ECO_FROM)" && test "$(TOP_ECO_FROM)" != "$(TOP_BUILD)" && \
+	  test -f $(TOP_ECO_FROM)/orfs/results/asap7/qcu_top/base/6_final.odb
+	rm -rf $(TOP_BUILD)
+	cp -a $(TOP_ECO_FROM) $(TOP_BUILD)
+	cp constraints/qcu_top_func.sdc $(TOP_RESULTS)/6_eco.sdc
+	$(if $(PARTITION_RUN),cp $(foreach folder,$(TOP_PARTITION_VIEWS),$(folder)/*.lef $(folder)/*.lib $(folder)/*_latency.txt) $(TOP_BUILD)/views/)
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-6_report
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 run
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-6_report do-gds
 
 top-report: top-place
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
