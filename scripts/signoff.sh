@@ -54,6 +54,10 @@ pair slice_layout hub_layout "make RUN=$run NUM_CORES=$cores slice-views" \
 pair slice_eco hub_eco "make RUN=$eco ECO_FROM=$run NUM_CORES=$cores slice-eco slice-views" \
   "make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 2)) hub-eco hub-views"
 step top_layout make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$eco top-finish
+step top_eco make RUN=$eco TOP_CORES=$cores TOP_BUILD=${top_build}eco TOP_ECO_FROM=$top_build \
+  PARTITION_RUN=$eco top-eco
+top_build=${top_build}eco
+top_results=$top_build/orfs/results/asap7/qcu_top/base
 
 # the sign-off command at each level
 # the top's levels check reads the partitions' runs in build/signoff
@@ -78,6 +82,7 @@ step channels make RUN=$run TOP_BUILD=$top_build check-channels
 step slice_routed make RUN=$eco slice-check-routed
 step hub_routed make RUN=$eco hub-check-routed
 step four_state make sim-four-state
+step scan_top make TOP_BUILD=$top_build sim-scan-top
 
 echo "signoff: ${missed[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
