@@ -27,7 +27,21 @@ report_worst_slack -min -digits 1
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [sta::redirect_string_end]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]} {
+# hold endpoints that flat timing across the levels found short, which the
+# partitions' views hide (QCU_ECO_HOLD_ENDPOINTS, written by make flat-timing)
+set flat_misses {}
+if {[info exists ::env(QCU_ECO_HOLD_ENDPOINTS)] && $::env(QCU_ECO_HOLD_ENDPOINTS) ne ""} {
+  set flat_file [open $::env(QCU_ECO_HOLD_ENDPOINTS)]
+  foreach line [split [read $flat_file] "\n"] {
+    if {[llength $line] == 2 && ![string match */*/* [lindex $line 0]]} {
+      lappend flat_misses $line
+    }
+  }
+  close $flat_file
+  utl::info FLW 942 "eco: [llength $flat_misses] top-level hold endpoints from flat timing"
+}
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]
+    && [llength $flat_misses] == 0} {
   utl::info FLW 940 "eco: no slack, slew or capacitance miss, the routed database stands"
   exit
 }
@@ -67,6 +81,38 @@ foreach bterm [$block getBTerms] {
       -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
       -buffer_name eco_port -net_name eco_port_net
     utl::info FLW 941 "eco: buffer on input [$bterm getName]"
+  }
+}
+
+# clock leaves near the slew limit
+# sign-off holds clock pins to 60 ps at the typical corner, which the ECO does
+# not load. in run pass4eco a routed leaf of merge buffer 3 reached 68 ps at
+# the slow corner and 61.7 ps at typical, so a clock net whose register or
+# memory clock pins pass 62 ps at the slow corner gets its driver one size
+# larger.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set sink [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$sink isBlock] || [regexp {^(SDF|DFF)} [$sink getName]])} {
+      set worst [expr {max($worst, [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+  }
+  if {$worst > 62.0} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    incr upsized
+    utl::info FLW 946 [format "eco: clock driver %s to %s, %.1f ps at its sinks" [$driver getName] \
+      [lindex $clock_sizes [expr {$size + 1}]] $worst]
   }
 }
 
@@ -149,19 +195,75 @@ foreach line [split $misses "\n"] {
     -buffer_name eco_hold -net_name eco_hold_net
   utl::info FLW 936 [format "eco: %s before %s, %.1f ps short of hold" $cell $pin_name $shortfall]
 }
+
+# flat hold misses
+# flat timing put 1,016 of the merge buffers' inputs up to 10.7 ps short of
+# hold at FF (top run pass4eco), where the slices' views gave the top's own
+# repair a pass. each endpoint under 5 ps gets a delay cell sized to bring it
+# to 5 ps, once: an endpoint already behind one is left alone.
+set flat_added 0
+foreach entry $flat_misses {
+  lassign $entry pin_name slack
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 943 "eco: flat timing names $pin_name, which the top does not have"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match eco_flat* [[$driver getInst] getName]]} {
+    continue
+  }
+  set shortfall [expr {5.0 - $slack}]
+  if {$shortfall <= 0} {
+    continue
+  }
+  set cell [expr {$shortfall <= 12 ? "HB1xp67" : $shortfall <= 22 ? "HB2xp67" : "HB3xp67"}]
+  if {[get_property $pin slack_max] < 3.0 * $shortfall + 20.0} {
+    utl::warn FLW 944 [format "eco: %s is %.1f ps short of hold flat, and its setup slack is too small" $pin_name $shortfall]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set unit [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name eco_flat -net_name eco_flat_net
+  incr flat_added
+}
+utl::info FLW 945 "eco: $flat_added delay cells for flat hold"
+
+# hold repair last put a delay cell on the slice's scan enable trunk, ahead of
+# nine buffers (run pass3ecoc, 469 ps of slew), so slew and capacitance are
+# repaired once more; a buffer there only adds to the hold side
+repair_design
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
+
+# only new and resized cells move in legalization
+# with every cell free, the top's ECO (run pass4eco) moved registers and their
+# leaf clock nets were routed again, to 61.7 ps of clock slew at TT
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # wires of every net on a changed cell are routed again
-# as a precaution the nets of every cell within 2 um of a changed one are
-# routed again too, so that no old wire crowds a pin beside a moved cell
-proc eco_nets {inst nets_name} {
+# as a precaution the signal nets of every cell within 2 um of a changed one
+# are routed again too, so that no old wire crowds a pin beside a moved cell
+proc eco_nets {inst nets_name {kinds {POWER GROUND}}} {
   upvar $nets_name nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni $kinds} {
       dict set nets [$net getName] $net
     }
   }
@@ -197,7 +299,7 @@ foreach inst [$block getInsts] {
         set other_box [$other getBBox]
         if {[$other_box xMax] >= [$box xMin] - $near && [$other_box xMin] <= [$box xMax] + $near
             && [$other_box yMax] >= [$box yMin] - $near && [$other_box yMin] <= [$box yMax] + $near} {
-          eco_nets $other changed_nets
+          eco_nets $other changed_nets {POWER GROUND CLOCK}
         }
       }
     }

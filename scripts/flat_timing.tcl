@@ -33,6 +33,16 @@ foreach {corner check} {slow setup slow hold fast hold} {
     dict set violating [get_full_name [$end pin]] 1
   }
 
+  # hold endpoints within 10 ps, for the top's routed ECO
+  if {$corner eq "fast" && $check eq "hold"} {
+    set near [open [file join $out_dir hold_endpoints_$flat_mode.txt] w]
+    foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 10] {
+      puts $near "[get_full_name [$end pin]] [ps [$end slack]]"
+    }
+    close $near
+  }
+
   set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 5 \
     -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends] || $worst > 1e20} {

@@ -54,8 +54,11 @@ pair slice_layout hub_layout "make RUN=$run NUM_CORES=$cores slice-views" \
 pair slice_eco hub_eco "make RUN=$eco ECO_FROM=$run NUM_CORES=$cores slice-eco slice-views" \
   "make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 2)) hub-eco hub-views"
 step top_layout make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$eco top-finish
+# flat timing of the routed top names the hold endpoints that the partitions'
+# views hide; it fails on them, so only its list of endpoints is kept here
+make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$log/flat_before_eco flat-timing > $log/flat_before_eco.log 2>&1
 step top_eco make RUN=$eco TOP_CORES=$cores TOP_BUILD=${top_build}eco TOP_ECO_FROM=$top_build \
-  PARTITION_RUN=$eco top-eco
+  PARTITION_RUN=$eco QCU_ECO_HOLD_ENDPOINTS=$PWD/$log/flat_before_eco/hold_endpoints_func.txt top-eco
 top_build=${top_build}eco
 top_results=$top_build/orfs/results/asap7/qcu_top/base
 
