@@ -169,12 +169,12 @@ The script fails if such a pin does not lead to exactly one port, or if any
 port is left without a place.
 
 Every port that switches has a buffer at the top. ``buffer_ports`` inserts
-them at global placement (4,307 ports). It leaves out ``scan_en`` and
-``test_mode``, which the constraints hold by case analysis, so
-``flow/qcu_top/port_buffers.tcl`` inserts those two beside their pins after
-global placement. The clock ports get their buffers from the clock tree. The
-scan ports that the RTL ties or leaves open get their buffers when the chains
-are stitched.
+them at global placement (4,307 ports), and ``flow/qcu_top/port_buffers.tcl``
+inserts those of ``scan_en`` and ``test_mode`` beside their pins after global
+placement. The clock ports get their buffers from the clock tree. The scan
+ports that the RTL ties or leaves open get their buffers when the chains are
+stitched. A scan input whose chain starts at a flop gets its buffer in the
+routed ECO (one in run pass4).
 
 Routing layers
 --------------
@@ -216,12 +216,12 @@ The grid is written in ``flow/qcu_top/pdn.tcl``.
    * - M7
      - vertical
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - M6 in the top and the partitions' M6 supply pins
    * - M8
      - horizontal
      - 1.6 um
-     - 12.5 um
+     - 6.25 um
      - M7, M9
    * - M9
      - vertical
@@ -232,7 +232,10 @@ The grid is written in ``flow/qcu_top/pdn.tcl``.
 M1 to M6 repeat the partitions' grid, so that the top's cell rows see the same
 grid as a partition's. M7 crosses every partition and lands on its M6 supply
 straps through a macro grid for ``qcu_slice`` and ``qcu_hub``. The bank grid
-joins the banks' M4 supply pins to the M5 straps over them.
+joins the banks' M4 supply pins to the M5 straps over them. Both macro grids
+keep a 0.2 um halo. With 0.5 um, the vias of the first row beside a
+partition fell inside the halo and were left out, so that row's rail reached
+the grid only through the channels 50 um away.
 
 The vias from M6 to M7 and from M7 to M8 are cut on a 0.08 um pitch and those
 from M8 to M9 on a 0.114 um pitch. pdngen's default arrays above M6 are denser
@@ -262,8 +265,12 @@ to 229.1 um and y = 86.2 to 119.8 um, which covers the bumps at x = 187.5 and
 212.5 um on the rows at y = 90.38 and 115.38 um: two VDD and two VSS
 bumps.
 The top's share of the static drop is 2.5% per rail (the partitions keep
-0.5%). The drop is judged by ``signoff`` on the routed top. It has not been
-analysed yet.
+0.5%), judged by ``signoff`` with each partition at its own signed-off power
+(44.7 mW a slice, most of it the fakeregfile Liberty's internal power). With
+M7 every 10.8 um and M8 every 12.5 um the routed top dropped 3.6% on VDD,
+where a slice's current enters the grid, and 3.9% on VSS in the first row
+above the north slices. At the pitches in the table and the smaller halo it
+dropped 1.3% on VDD and 1.5% on VSS (run pass4).
 
 Clock plan
 ----------
@@ -336,7 +343,10 @@ The constraints are ``constraints/qcu_top_func.sdc`` and
      - 5000 ps
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps. In ``func``,
-``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1. Cells and nets
+``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1. The layout
+flow reads the ``func`` constraints without a mode: both pins are then free,
+so that the scan enable tree is built and the shift paths get hold repair,
+and their paths are timed over the five-cycle shift period. Cells and nets
 carry a 5% derate, early and late, and the reorder buffer banks, which have
 only a typical view, 10%. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
 every output loads 4 fF. The RVT buffer library is loaded for that driver
