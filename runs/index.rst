@@ -214,6 +214,90 @@ are empty where the run stopped before the stage that measures them.
      - 3,311 hold buffers
      -
      - :doc:`top_route`
+   * - slice pass3ecob
+     - ``cc3efe6`` first version
+     - slice
+     - routed ECO, one round
+     - +14.3 (flow)
+     - 0
+     - -8.0 at FF (port paths)
+     - 0
+     - 0 (router)
+     - 37 hold buffers added
+     -
+     - :doc:`closure`
+   * - slice pass3ecoc
+     - ``5f292ce`` and later
+     - slice
+     - routed ECO, three rounds, SIGNOFF PASS
+     - +12.6 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 28,691 placed
+     - 4,192.4
+     - :doc:`closure`
+   * - hub pass3ecob
+     - ``cc3efe6`` first version
+     - hub
+     - routed ECO, failed (DRT-1231, then 206 router violations)
+     -
+     -
+     -
+     -
+     - 206
+     - 1 slew buffer
+     -
+     - :doc:`closure`
+   * - hub pass3ecoc
+     - ``cc3efe6``
+     - hub
+     - routed ECO, nothing to repair, SIGNOFF PASS
+     - +34.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 5,851 placed
+     - 994.6
+     - :doc:`closure`
+   * - top pass4
+     - ``a8045a9``
+     - top
+     - routed, GDS
+     - +13.1 (sign-off, views)
+     - 0
+     - -1.7 at FF (sign-off, views)
+     - 0
+     - 0 (router)
+     - 4,189 hold buffers
+     -
+     - :doc:`closure`
+   * - top pass4eco
+     - ``cc3efe6``
+     - top
+     - routed ECO, two rounds, SIGNOFF FAIL (clock slew)
+     - +21.9 (sign-off); flat -8.4
+     - 0
+     - +10.7 (sign-off); flat -10.7 at FF
+     - 0
+     - 0 (sign-off drc)
+     - 27,897 placed
+     - 4,791.4
+     - :doc:`closure`
+   * - top pass4ecob
+     - ``a1b121d``
+     - top
+     - routed ECO, two rounds, SIGNOFF OPEN (clock slew)
+     - +21.8 (sign-off); flat -9.8
+     - 0
+     - +9.8 (sign-off); flat +0.3 at FF
+     - 0
+     - 0 (sign-off drc)
+     - 30,405 placed, 2,502 flat hold cells
+     - 4,938.2
+     - :doc:`closure`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

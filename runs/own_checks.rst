@@ -590,3 +590,43 @@ Not run
 * The make targets were run only to the missing-SPEF failure.
 * A partition alone was timed only for its clock arrivals, not for slack.
 * The typical corner is not timed.
+
+Scan shift through the top's chains
+-----------------------------------
+
+``make sim-scan-top`` shifts patterns through the routed top's eight core
+chains on ``clk`` and its APB chain on ``apb_pclk``, with the partitions as
+port-only stand-ins whose outputs are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - input
+     - result
+   * - ``TOP_BUILD=build/top/pass4``
+     - the routed top
+     - ``PASS scan shift: 9 chains of qcu_top`` (chain 0 933 flops, chains
+       1 to 7 934, chain 8 81 on ``apb_pclk``)
+   * - the same with ``SCAN_BREAK="open 8"``
+     - the middle flop of chain 8 left without scan input
+     - FAIL, 256 of 256 bits wrong on ``scan_in[8]``
+   * - the same with ``SCAN_BREAK="bypass 3"``
+     - chain 3 one flop short
+     - FAIL, 141 of 256 bits wrong, the output matches 933 flops
+   * - chain 8 shifted on ``clk``
+     - wrong clock
+     - FAIL, 578 of 1,109 bits wrong
+   * - ``TOP_BUILD=build/top/pass4ecob``
+     - the top of record
+     - ``PASS scan shift: 9 chains of qcu_top``
+
+The simulation uses zero-delay cell models, so it checks order and
+connectivity, not shift timing. The partitions' chains are not exercised
+through the top.
+
+The ECO's use of flat timing was seen to act: the endpoint list of run
+pass4eco named 3,640 top-level endpoints within 10 ps, the ECO added 2,502
+delay cells and flat hold at FF went from -10.7 ps to +0.3 ps. A list with an
+endpoint that the top does not have stops the ECO (message FLW-943); that case
+was not run.

@@ -9,10 +9,13 @@ partition (`qcu_slice`), with 30 SRAM macros.
 
 ![routed top level](runs/qcu_top_small.png)
 
-The hub is **signed off** (`SIGNOFF PASS`, run pass3eco, on the frozen RTL).
-The slice (`SIGNOFF OPEN`, every miss on the pending list) and the top
-(`SIGNOFF FAIL`) are **not signed off**; their open checks are listed under
-Open below. Every level is routed to GDS.
+The slice and the hub are **signed off** (`SIGNOFF PASS`, runs pass3ecoc, on
+the frozen RTL). The top (run pass4ecob) passes every check but one: nine
+clock pins of one merge buffer reach 63.0 ps of clock slew at TT against
+60 ps, so it is **not signed off** (`SIGNOFF OPEN`, the miss on the pending
+list). Flat timing across the levels passes hold and misses setup by 9.8 ps
+on two scan input paths in functional mode; see Open below. Every level is
+routed to GDS.
 
 ## RTL freeze
 
@@ -28,33 +31,37 @@ the first full pass before the freeze (slice 162.00 x 69.66 um, hub
 
 ## Targets and results
 
+Figures are from the runs of record: slice pass3ecoc, hub pass3ecoc and top
+pass4ecob, each signed off with `signoff run --record` (`runs/signoff.csv`),
+and the project's own checks on them.
+
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS with extracted parasitics | no negative slack | slice +24.9 ps, hub +34.2 ps (`signoff`); flat across the levels +14.5 ps | slice pass3eco, hub pass3eco, top pass3b | `ef97d7c`, `9df01e5` |
-| hold at FF with extracted parasitics | no negative slack | slice -7.4 ps (5 return-port paths), hub +9.0 ps; flat -10.5 ps at SS and -5.3 ps at FF (slice 2 `out_quad` into the top's merge buffer) | as above, `make flat-timing` | `9df01e5` |
-| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` | `219a370` |
-| quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | top bench `test=workload` | `219a370` |
+| core clock, setup at SS with extracted parasitics | no negative slack | slice +12.6 ps, hub +34.2 ps, top +21.8 ps (`signoff`); flat across the levels -9.8 ps (two scan input paths, functional mode; +369 ps in shift mode) | slice pass3ecoc, hub pass3ecoc, top pass4ecob | `a1b121d` |
+| hold at FF with extracted parasitics | no negative slack | slice +9.2 ps, hub +9.0 ps, top +9.8 ps (`signoff`); flat +0.3 ps at FF, +9.0 ps at SS | as above, `make flat-timing` | `a1b121d` |
+| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` | `109ecb6` |
+| quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | top bench `test=workload` | `109ecb6` |
 | write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs | `1869add` |
 | slice cells | about 22,000 | 22,283 after synthesis, window depth 8 | slice pass3 | `1869add` |
 | hub cells | about 18,000 | 4,109 after synthesis | hub pass3 | `fdd63c8` |
-| top outline | 1.6:1 | 344.00 x 214.94 um, 1.600:1 | top pass3b | `a933531` |
-| utilization, routed | 54% slice, 56% hub | 52.1% and 53.3% (cells, taps and macros over the core) | `make slice-check-routed`, `hub-check-routed` | `fc7f995` |
+| top outline | 1.6:1 | 344.00 x 214.94 um, 1.600:1 | top pass4 | `a8045a9` |
+| utilization, routed | 54% slice, 56% hub | 52.2% and 53.3% (cells, taps and macros over the core) | `signoff` placement figures | `a1b121d` |
 | channels between partitions | at most 12 um | 11.664 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels` on the routed top | `9624316` |
-| SLVT share | at most 28% of cells | slice 0.14%, hub 0.62%, top 0.14% | `make check-vt` on the routed netlists | `9624316` |
-| insertion delay, skew through both levels | at most 600 ps and 100 ps | 503.6 to 675.6 ps and 172.0 ps at SS, 324.5 to 460.0 ps and 135.4 ps at FF | `make clock-insertion` | `9624316` |
-| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 252.2 ps and 84.1 ps, hub 158.9 ps and 38.5 ps | `signoff` clocks | `9df01e5` |
-| static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 3.63% on VDD and 3.94% on VSS | `signoff` ir | `9df01e5` |
-| mutants | 26 of 30, 14 of 20 in control | slice 29/17, hub 30/17, top 26/19 | `signoff --only mutants`, in CI | `645ec22` |
-| coverage | 90% of lines and branches | every level passes `signoff` coverage, in CI | | `25d5bc4` |
-| DRC, LVS | clean | slice and hub 0 DRC violations and LVS passed; top 0 DRC violations and LVS passed | `signoff` drc, lvs | `9df01e5` |
+| SLVT share | at most 28% of cells | slice 0.18%, hub 0.62%, top 0.89% | `make check-vt` on the routed netlists | `a1b121d` |
+| insertion delay, skew through both levels | at most 600 ps and 100 ps | 501.4 to 632.2 ps and 130.8 ps at SS, 317.9 to 414.3 ps and 96.4 ps at FF | `make clock-insertion` | `a1b121d` |
+| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 252.2 ps and 83.4 ps, hub 158.9 ps and 38.5 ps | `signoff` clocks figures | `a1b121d` |
+| static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 1.99% on VDD and 2.07% on VSS (each slice at its own 44.7 mW) | `signoff` ir | `a1b121d` |
+| mutants | 26 of 30, 14 of 20 in control | slice 30/17, hub 29/17, top 26/19 | `signoff` mutants, in CI | `a1b121d` |
+| coverage | 90% of lines and branches | slice 100%/99.2%, hub 100%/100%, top 98.7%/97.8% | `signoff` coverage, in CI | `a1b121d` |
+| DRC, LVS | clean | 0 DRC violations and LVS passed at every level | `signoff` drc, lvs | `a1b121d` |
 
 ## Layout
 
 | level | outline | macros | pictures |
 |---|---|---|---|
-| `qcu_slice` | 162.00 x 69.66 um | six `fakeregfile_64x64` | [placed](runs/qcu_slice_place.png) (first outline), [routed](runs/qcu_slice_route.png) (pass3) |
-| `qcu_hub` | 62.21 x 55.62 um | one `fakeram_256x64` | [placed](runs/qcu_hub_place.png) (first outline), [routed](runs/qcu_hub_route.png) (pass3) |
-| `qcu_top` | 344.00 x 214.94 um | five `fakeregfile_128x64`, four slices, the hub | [placed](runs/qcu_top_place.png) (first outline), [routed](runs/qcu_top_route.png) (pass3b) |
+| `qcu_slice` | 162.00 x 69.66 um | six `fakeregfile_64x64` | [placed](runs/qcu_slice_place.png) (first outline), [routed](runs/qcu_slice_route.png) (pass3ecoc) |
+| `qcu_hub` | 62.21 x 55.62 um | one `fakeram_256x64` | [placed](runs/qcu_hub_place.png) (first outline), [routed](runs/qcu_hub_route.png) (pass3, the same layout as pass3ecoc) |
+| `qcu_top` | 344.00 x 214.94 um | five `fakeregfile_128x64`, four slices, the hub | [placed](runs/qcu_top_place.png) (first outline), [routed](runs/qcu_top_route.png) (pass4ecob) |
 
 ## Building
 
@@ -68,18 +75,20 @@ sign-off and is required.
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | `scripts/ci.sh`: lock, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
-| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions, their routed ECO runs `NAMEeco`, then the top in `build/top/NAME`), `signoff run --record` at every level, then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks and the four-state simulation; each step passes or fails on its own |
+| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions, their routed ECO runs `NAMEeco`, the top in `build/top/NAME`, flat timing of it, and the top's routed ECO in `build/top/NAMEeco`), `signoff run --record` at every level, then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains; each step passes or fails on its own |
 | `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
 | `make slice-finish`, `slice-views`, `slice-eco ECO_FROM=RUN` | routing to GDS, the timing views (one session a corner), and the routed ECO stage of a partition (`hub-` likewise) |
 | `make top-finish PARTITION_RUN=RUN TOP_BUILD=DIR` | the top to GDS against the views of the partitions' run `RUN`; without `PARTITION_RUN` the top uses stand-in views drawn from the partitions' outlines |
+| `make top-eco TOP_ECO_FROM=DIR TOP_BUILD=DIR PARTITION_RUN=RUN` | the routed ECO stage on a copy of a routed top; `QCU_ECO_HOLD_ENDPOINTS` names the file of hold endpoints that `make flat-timing` writes |
 | `make flat-timing`, `clock-insertion` | flat timing of all levels in OpenSTA, and insertion and skew to every flop and macro clock pin through both levels, in both modes at SS and FF |
 | `make check-vt`, `check-channels`, `slice-check-routed`, `hub-check-routed` | the SLVT share of every level, the channels between partitions, and the floorplan and scan targets on the routed partitions |
-| `make sim-four-state`, `sim-scan` | the four-state reset simulation of the top and the scan shift through every chain of the placed partitions |
+| `make sim-four-state`, `sim-scan`, `sim-scan-top` | the four-state reset simulation of the top, the scan shift through every chain of the placed partitions, and through the routed top's own nine chains |
 
 Build results go to `build/`, which is not committed. `make signoff` from a
 clean checkout takes several hours on 8 cores. The runs of record in `runs/`
-were made stage by stage with the same targets (partition runs pass3 and
-pass3eco, top run pass3b); `make signoff` itself has not been run end to end.
+were made stage by stage with the same targets, and some of their ECO rounds
+ran with earlier versions of the ECO script (`runs/closure.rst` lists them);
+`make signoff` itself has not been run end to end.
 
 ## Documents
 
@@ -89,38 +98,28 @@ sign-off figures in `runs/signoff.csv`.
 
 ## Open
 
-Every open check below is also a row of `signoff/pending`, with its figure.
+The record of this pass is [Closing the open checks](runs/closure.rst).
 
-- **Slice** (run pass3eco): hold misses by 7.4 ps at FF on five return-port
-  paths; 15 scan enable pins are over the 320 ps slew limit; one SLVT gate is
-  1 fF over its capacitance limit. The slice before its ECO (run pass3) held
-  +1.5 ps but had 31 pins over the slew limit; see
-  [the second pass](runs/partition_pass3.rst).
-- **Top** (run pass3b, placed against the slice views of run pass3, signed
-  off with those of pass3eco, whose outline and pins are the same): its own
-  scan enable net is unbuffered (the top's flow reads constraints that hold
-  `scan_en` constant, so `repair_design` passes it over); the routed netlist
-  fails two gate-level tests (`apb_crossing`, `registers`), not diagnosed;
-  IR drop is 3.6 to 3.9% against 2.5%; the reserved warp header bits of the
-  slices show up as unconstrained, asynchronous outputs; 25 unread APB inputs
-  are not listed; the core reset synchronizer is 58 ps off the port
-  registers' mean clock; 30 clock pins behind the top's register gates reach
-  152 ps of slew; the configuration lacked the `[[inserted]]` entry for the
-  top's scan (added, not rerun); `levels` waits for the slice. The top's own
-  slack at both corners passes against the partition views.
-- **Flat timing** (`make flat-timing`): setup passes (+14.5 ps), hold misses
-  by 10.5 ps at SS and 5.3 ps at FF on slice 2's `out_quad` into the top's
-  merge buffer (105 and 141 endpoints), so the level balance needs a hold
-  margin between levels.
-- **Clock insertion through both levels** (`make clock-insertion`): 675.6 ps
-  and 172 ps of skew at SS, over 600 ps and 100 ps. The top's trunk brings the
-  partition pins to about 320 ps (the plan allows 275 ps), the slice adds
-  about 250 ps with 84 ps of skew of its own (the plan allows 50 ps), and the
-  top's latest sinks sit behind slow gated branches.
-- `make signoff` has not been run end to end from a clean checkout; the runs
-  of record were made stage by stage with its targets. The scan shift
-  simulation covers the partitions' placed chains only, not the top's nine
-  chains or routed netlists.
+- **Top clock slew** (run pass4ecob, the one row of `signoff/pending`): the
+  leaf clock net of merge buffer 3's control registers reaches 63.0 ps at TT
+  against 60 ps. The top's first ECO routed that leaf again (61.7 ps); its
+  second upsized the leaf driver, which moved and was routed again. The ECO
+  judges clock slew at the slow corner only.
+- **Flat setup** (`make flat-timing`): 9.8 ps and 0.9 ps short at SS on
+  `scan_in[29]` and `scan_in[46]` into slices 1 and 3 in functional mode. The
+  slices' own scan inputs carry three hold cells (their 65 ps input hold
+  margin), and the top's 200 ps scan input budget leaves too little at 1 ns.
+  Those paths carry data only in shift mode, where they pass by 369 ps, but no
+  exception says so.
+- **Clock insertion through both levels** (`make clock-insertion`): 632.2 ps
+  and 130.8 ps of skew at SS, over 600 ps and 100 ps (FF passes). The slice
+  adds about 250 ps with 83 ps of skew of its own (the plan allows 50 ps).
+- The runs of record did not all run the final ECO script: the slice's first
+  two ECO rounds and the top's first two ran earlier versions, and the slice
+  and top each took one more round (`runs/closure.rst`). `make signoff` has
+  not been run end to end from a clean checkout.
+- The top's port-register balance averages the `clk` and `apb_pclk` port
+  registers together; it moved nothing in run pass4.
 - The hub is about a quarter of its estimated size, so its outline is much
   smaller than planned and its east half is sparsely used.
 - The top-level `quad_out_rate` goal counts quads per cycle without a
