@@ -450,12 +450,28 @@ flop and macro clock pin. Both run ``func`` and ``shift``, write to
      - over 100 ps fails (``QCU_SKEW_LIMIT``), at each corner and clock
    * - levels
      - a level without a ``clk`` sink fails
+   * - scan inputs, ``func``
+     - paths from the ``scan_in`` ports are cut only if every one ends on a
+       scan flop's ``SI`` whose ``SE`` the timer's constant propagation holds
+       at 0; any other endpoint or value fails
 
 Insertion is the late arrival, with the 5% late derate and the port driver in,
 as the specification counts it. Skew is the spread of those late arrivals, so
 early and late derates are not mixed. Macro clock pins get the 10% derate of
 a typical-only view at both levels, since the top's constraints name only the
 top's own macros.
+
+In functional mode ``scan_en`` is held at 0, every scan flop then captures
+``D`` (its next state is ``SE ? SI : D``), and the paths from the ``scan_in``
+ports into ``SI`` carry no data; the shift constraints time them over the
+five-cycle shift period. Flat timing of the routed top (run pass4ecob) missed
+setup on two of them by 9.8 and 0.9 ps, where three hold cells stand behind
+each slice scan input. ``flat_timing.tcl`` cuts them in ``func`` only after
+reading ``SE`` at 0 on each of the 49 flops that they reach. With that cut,
+run pass4ecob passed ``func`` setup by 27.9 ps, hold by 11.4 ps at SS and
+0.3 ps at FF (``build/flat_scantest``). A copy of the scripts that reads the
+functional constraints without a mode, so that ``scan_en`` is free, failed as
+it should: ``SE of u_apb.index[3]$_DFF_P_ is 'X' in functional mode, not 0``.
 
 Two behaviours of OpenSTA 3.1 needed a workaround. A ``read_spef`` with a
 corner and no name starts that corner's parasitics afresh, so each later read
