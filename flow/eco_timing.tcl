@@ -40,8 +40,15 @@ if {[info exists ::env(QCU_ECO_HOLD_ENDPOINTS)] && $::env(QCU_ECO_HOLD_ENDPOINTS
   close $flat_file
   utl::info FLW 942 "eco: [llength $flat_misses] top-level hold endpoints from flat timing"
 }
+# the top's clock changes (QCU_ECO_CLOCK_TCL, flow/qcu_top/eco_clock.tcl)
+set clock_plan {}
+if {[info exists ::env(QCU_ECO_CLOCK_TCL)] && $::env(QCU_ECO_CLOCK_TCL) ne ""} {
+  source $::env(QCU_ECO_CLOCK_TCL)
+  set clock_plan [eco_clock_plan $block]
+  utl::info FLW 947 "eco: [llength $clock_plan] clock changes planned"
+}
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]
-    && [llength $flat_misses] == 0} {
+    && [llength $flat_misses] == 0 && [llength $clock_plan] == 0} {
   utl::info FLW 940 "eco: no slack, slew or capacitance miss, the routed database stands"
   exit
 }
@@ -58,6 +65,9 @@ proc eco_state {block} {
 remove_fillers
 set before [eco_state $block]
 global_route -start_incremental
+if {[llength $clock_plan]} {
+  eco_clock_apply $block $clock_plan
+}
 
 # inputs that reach logic with no buffer
 # only hold repair puts cells on a scan input's net, so the top (run pass4)

@@ -83,9 +83,9 @@ top-eco:
 	cp -a $(TOP_ECO_FROM) $(TOP_BUILD)
 	cp constraints/qcu_top_func.sdc $(TOP_RESULTS)/6_eco.sdc
 	$(if $(PARTITION_RUN),cp $(foreach folder,$(TOP_PARTITION_VIEWS),$(folder)/*.lef $(folder)/*.lib $(folder)/*_latency.txt) $(TOP_BUILD)/views/)
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" QCU_ECO_CLOCK_TCL=flow/qcu_top/eco_clock.tcl RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-6_report
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 run
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" QCU_ECO_CLOCK_TCL=flow/qcu_top/eco_clock.tcl RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 run
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-6_report do-gds
 
 top-report: top-place
