@@ -301,6 +301,25 @@ insertion, and the top's own registers as their mean arrival. Every branch
 that falls short of the latest gets ``BUFx4`` buffers ahead of its pin or
 ahead of the top's register root.
 
+The routed top's ECO (``flow/qcu_top/eco_clock.tcl``, sourced by the shared
+ECO script) corrects two faults that the extracted parasitics of run
+pass4ecob showed and the placement estimates did not:
+
+- the tree builder drove the upper level of the free registers' tree from
+  two ``BUFx8`` cells over 180 and 257 um of wire to 12 and 17 leaf buffers,
+  whose inputs reached 242 and 227 ps of slew at SS. A clock net whose clock
+  buffer loads see more than 150 ps at SS gets a ``BUFx16f`` driver, the size
+  of the trunk and root buffers;
+- the level balance's first step is 20 ps, and a ``BUFx4`` ahead of a slice
+  pin gave 39 ps, so slices 1 and 3 were padded for a shortfall of 11 ps
+  and their pins were clocked 35 to 40 ps after those of slices 0 and 2.
+  The four slices are one hardened block, so the level buffer nearest a
+  slice pin goes when the pin's arrival without it lies nearer the earliest
+  slice pin.
+
+The level balance script itself is left as it built the runs of record; a
+new top run should start the ``BUFx4`` step at its measured 39 ps.
+
 .. list-table::
    :header-rows: 1
 

@@ -17,7 +17,15 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(QCU_SDC)
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+# the delay cells serve hold repair only. repair_design of run pass4ecoc,
+# free to use them, drove 70 um of wire with an HB1xp67 as a repeater, which
+# then reached 320.5 ps of slew at sign-off against 320.
+proc eco_hold_repair {} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 10
+  set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+}
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -28,16 +36,31 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [sta::redirect_string_end]
 # hold endpoints that flat timing across the levels found short, which the
-# partitions' views hide (QCU_ECO_HOLD_ENDPOINTS, written by make flat-timing)
+# partitions' views hide (QCU_ECO_HOLD_ENDPOINTS, the files of both modes
+# written by make flat-timing; an endpoint named twice keeps its least slack)
 set flat_misses {}
-if {[info exists ::env(QCU_ECO_HOLD_ENDPOINTS)] && $::env(QCU_ECO_HOLD_ENDPOINTS) ne ""} {
-  set flat_file [open $::env(QCU_ECO_HOLD_ENDPOINTS)]
-  foreach line [split [read $flat_file] "\n"] {
-    if {[llength $line] == 2 && ![string match */*/* [lindex $line 0]]} {
-      lappend flat_misses $line
+set flat_files {}
+if {[info exists ::env(QCU_ECO_HOLD_ENDPOINTS)]} {
+  set flat_files $::env(QCU_ECO_HOLD_ENDPOINTS)
+}
+if {[llength $flat_files]} {
+  set flat_slack [dict create]
+  foreach flat_path $flat_files {
+    set flat_file [open $flat_path]
+    foreach line [split [read $flat_file] "\n"] {
+      if {[llength $line] != 2 || [string match */*/* [lindex $line 0]]} {
+        continue
+      }
+      lassign $line name slack
+      if {![dict exists $flat_slack $name] || $slack < [dict get $flat_slack $name]} {
+        dict set flat_slack $name $slack
+      }
     }
+    close $flat_file
   }
-  close $flat_file
+  dict for {name slack} $flat_slack {
+    lappend flat_misses [list $name $slack]
+  }
   utl::info FLW 942 "eco: [llength $flat_misses] top-level hold endpoints from flat timing"
 }
 # the top's clock changes (QCU_ECO_CLOCK_TCL, flow/qcu_top/eco_clock.tcl)
@@ -46,6 +69,11 @@ if {[info exists ::env(QCU_ECO_CLOCK_TCL)] && $::env(QCU_ECO_CLOCK_TCL) ne ""} {
   source $::env(QCU_ECO_CLOCK_TCL)
   set clock_plan [eco_clock_plan $block]
   utl::info FLW 947 "eco: [llength $clock_plan] clock changes planned"
+  # flat slacks from before a clock change would size the delay cells wrongly
+  if {$::eco_clock_moved && [llength $flat_misses]} {
+    utl::info FLW 948 "eco: the clock moves in this ECO, so the [llength $flat_misses] flat hold endpoints wait for the next flat run"
+    set flat_misses {}
+  }
 }
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]
     && [llength $flat_misses] == 0 && [llength $clock_plan] == 0} {
@@ -138,9 +166,9 @@ foreach net [$block getNets] {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 10
+eco_hold_repair
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 10
+eco_hold_repair
 
 # capacitance misses that repair_design leaves
 # AOI21 has no size above x1, and repair_design does not buffer a routed net
@@ -210,7 +238,27 @@ foreach line [split $misses "\n"] {
 # flat timing put 1,016 of the merge buffers' inputs up to 10.7 ps short of
 # hold at FF (top run pass4eco), where the slices' views gave the top's own
 # repair a pass. each endpoint under 5 ps gets a delay cell sized to bring it
-# to 5 ps, once: an endpoint already behind one is left alone.
+# to 5 ps, once for each list: the rounds of one ECO read the same list, so
+# the endpoints served are kept with the list's checksum, and a round that
+# finds the same checksum leaves them alone. a new list, from flat timing of
+# the ECO's result, counts the cells already in and may add one more (run
+# pass4ecoc, whose clock change left 2,089 inputs up to 14.9 ps short).
+set flat_done_file $::env(RESULTS_DIR)/eco_flat_done.txt
+set flat_done [dict create]
+set flat_key ""
+if {[llength $flat_misses]} {
+  set flat_key [lindex [exec md5sum {*}$flat_files | md5sum] 0]
+  if {[file exists $flat_done_file]} {
+    set done_in [open $flat_done_file]
+    set done_lines [split [string trim [read $done_in]] "\n"]
+    close $done_in
+    if {[lindex $done_lines 0] eq $flat_key} {
+      foreach name [lrange $done_lines 1 end] {
+        dict set flat_done $name 1
+      }
+    }
+  }
+}
 set flat_added 0
 foreach entry $flat_misses {
   lassign $entry pin_name slack
@@ -219,8 +267,7 @@ foreach entry $flat_misses {
     utl::error FLW 943 "eco: flat timing names $pin_name, which the top does not have"
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match eco_flat* [[$driver getInst] getName]]} {
+  if {[dict exists $flat_done $pin_name]} {
     continue
   }
   set shortfall [expr {5.0 - $slack}]
@@ -237,7 +284,13 @@ foreach entry $flat_misses {
   insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin] \
     -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
     -buffer_name eco_flat -net_name eco_flat_net
+  dict set flat_done $pin_name 1
   incr flat_added
+}
+if {$flat_key ne ""} {
+  set done_out [open $flat_done_file w]
+  puts $done_out [join [concat [list $flat_key] [dict keys $flat_done]] "\n"]
+  close $done_out
 }
 utl::info FLW 945 "eco: $flat_added delay cells for flat hold"
 

@@ -61,6 +61,7 @@ if {$flat_mode eq "func"} {
 }
 
 set failed 0
+set near_hold [dict create]
 foreach {corner check} {slow setup slow hold fast hold} {
   set start [clock milliseconds]
   set side [expr {$check eq "setup" ? "max" : "min"}]
@@ -75,14 +76,17 @@ foreach {corner check} {slow setup slow hold fast hold} {
     dict set violating [get_full_name [$end pin]] 1
   }
 
-  # hold endpoints within 10 ps, for the top's routed ECO
-  if {$corner eq "fast" && $check eq "hold"} {
-    set near [open [file join $out_dir hold_endpoints_$flat_mode.txt] w]
+  # hold endpoints within 10 ps at either corner, for the top's routed ECO
+  # (run pass4ecoc missed hold at SS only, by 3.7 ps on a scan input)
+  if {$check eq "hold"} {
     foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
         -endpoint_path_count 1 -slack_max 10] {
-      puts $near "[get_full_name [$end pin]] [ps [$end slack]]"
+      set name [get_full_name [$end pin]]
+      set slack [ps [$end slack]]
+      if {![dict exists $near_hold $name] || $slack < [dict get $near_hold $name]} {
+        dict set near_hold $name $slack
+      }
     }
-    close $near
   }
 
   set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 5 \
@@ -121,6 +125,12 @@ foreach {corner check} {slow setup slow hold fast hold} {
     $verdict $flat_mode $corner $check [ps $worst] [ps $tns] [dict size $violating] \
     [join $crossings ", "] [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
+
+set near [open [file join $out_dir hold_endpoints_$flat_mode.txt] w]
+dict for {name slack} $near_hold {
+  puts $near "$name $slack"
+}
+close $near
 
 puts "flat: paths in $report"
 exit $failed
