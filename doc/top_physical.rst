@@ -302,23 +302,47 @@ that falls short of the latest gets ``BUFx4`` buffers ahead of its pin or
 ahead of the top's register root.
 
 The routed top's ECO (``flow/qcu_top/eco_clock.tcl``, sourced by the shared
-ECO script) corrects two faults that the extracted parasitics of run
-pass4ecob showed and the placement estimates did not:
+ECO script) corrects four faults that the extracted parasitics and flat
+timing of runs pass4ecob and pass4ecoc showed and the placement estimates of
+the tree step did not:
 
 - the tree builder drove the upper level of the free registers' tree from
   two ``BUFx8`` cells over 180 and 257 um of wire to 12 and 17 leaf buffers,
   whose inputs reached 242 and 227 ps of slew at SS. A clock net whose clock
   buffer loads see more than 150 ps at SS gets a ``BUFx16f`` driver, the size
-  of the trunk and root buffers;
+  of the trunk and root buffers. The wire dominates: the larger driver took
+  the worst of those inputs from 216 to 204 ps at TT only;
+- one leaf sat 26 to 33 um from 13 of its registers, with its wire there on
+  M2 and M3, and those clock pins passed the 60 ps limit at TT whatever the
+  driver (67.2 ps behind a ``BUFx24`` with a 22.8 ps edge at its output). A
+  leaf whose registers pass 58 ps at SS gives those more than 15 um away a
+  ``BUFx12`` of their own beside them, fed from the leaf's own parent net so
+  that they keep the leaf's depth;
 - the level balance's first step is 20 ps, and a ``BUFx4`` ahead of a slice
   pin gave 39 ps, so slices 1 and 3 were padded for a shortfall of 11 ps
   and their pins were clocked 35 to 40 ps after those of slices 0 and 2.
   The four slices are one hardened block, so the level buffer nearest a
   slice pin goes when the pin's arrival without it lies nearer the earliest
-  slice pin.
+  slice pin;
+- the level balance counts a partition's registers at its pin's arrival plus
+  the insertion that its views give (272.4 ps for the slice), while flat
+  timing puts them 225 ps behind the pin on average. The top's registers
+  therefore came 67 ps after the slices' on average, and held the latest
+  sinks of both levels (624.2 ps at SS, run pass4ecoc). Given the clock
+  arrivals of ``make clock-insertion`` (``QCU_ECO_CLOCK_ARRIVALS``), the ECO
+  removes the level buffer nearest the top's register root while the top's
+  latest register is later than every partition register and would lie
+  nearer the latest one without it. A round that moves the clock in this way
+  leaves the flat hold endpoints to the next flat run, since their slacks
+  predate the move, and ``make signoff`` runs the top's ECO twice, with flat
+  timing before each.
 
 The level balance script itself is left as it built the runs of record; a
-new top run should start the ``BUFx4`` step at its measured 39 ps.
+new top run should start the ``BUFx4`` step at its measured 39 ps and take
+the partitions' insertion from flat timing rather than from the views.
+Neither the upper net's wire nor the spread of the top's own registers
+(123 ps at SS) can be mended by these ECO steps: both need the tree built
+again.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,18 @@ source $::env(QCU_SDC)
 # then reached 320.5 ps of slew at sign-off against 320.
 proc eco_hold_repair {} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 10
+  eco_try repair_timing -hold -hold_margin 10
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+}
+# a repair that stops on one net leaves the rest of the ECO to run, with a
+# warning in the log; the final slew, capacitance and slack reports and
+# sign-off then show what it left. round 2 of the top's run pass4ecod stopped
+# in repair_design with RSZ-0074 on a routed three-pin net whose global
+# route the incremental router read as reaching one pin of two.
+proc eco_try {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    utl::warn FLW 949 "eco: [lindex $args 0] stopped: $message"
+  }
 }
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 report_worst_slack -max -digits 1
@@ -163,11 +173,18 @@ foreach net [$block getNets] {
 # with the routed cells locked, legalizing the new ones left two overlaps.
 # hold repair put a delay cell on a scan enable branch (run pass3eco, 428 ps
 # at 14 pins), so slew is repaired once more after it and hold checked again.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-repair_design -slew_margin 20 -cap_margin 20
+eco_try repair_design -slew_margin 20 -cap_margin 20
+# setup repair by sizing, Vt and pin swaps only: on a routed block its
+# rebuffering stopped round 2 of the top's run pass4ecod with RSZ-0074 (no
+# tree from the global routes of a net), a gate it cloned there stopped the
+# next repair_design the same way, and its buffer removal crashed (signal 11
+# in rsz::Resizer::stitchTrees); all three would also reroute the nets they
+# join
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+eco_try repair_design -slew_margin 20 -cap_margin 20
 eco_hold_repair
-repair_design -slew_margin 20 -cap_margin 20
+eco_try repair_design -slew_margin 20 -cap_margin 20
 eco_hold_repair
 
 # capacitance misses that repair_design leaves
@@ -260,6 +277,7 @@ if {[llength $flat_misses]} {
   }
 }
 set flat_added 0
+set flat_ports 0
 foreach entry $flat_misses {
   lassign $entry pin_name slack
   set pin [sta::find_pin $pin_name]
@@ -268,6 +286,13 @@ foreach entry $flat_misses {
   }
   set iterm [sta::sta_to_db_pin $pin]
   if {[dict exists $flat_done $pin_name]} {
+    continue
+  }
+  # an output port is timed alike at the top and flat, so the top's own hold
+  # repair serves it; a clean-checkout run (make signoff, run e2e) stopped on
+  # one, which has no instance pin
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    incr flat_ports
     continue
   }
   set shortfall [expr {5.0 - $slack}]
@@ -292,12 +317,12 @@ if {$flat_key ne ""} {
   puts $done_out [join [concat [list $flat_key] [dict keys $flat_done]] "\n"]
   close $done_out
 }
-utl::info FLW 945 "eco: $flat_added delay cells for flat hold"
+utl::info FLW 945 "eco: $flat_added delay cells for flat hold, $flat_ports port endpoints left to the top's own repair"
 
 # hold repair last put a delay cell on the slice's scan enable trunk, ahead of
 # nine buffers (run pass3ecoc, 469 ps of slew), so slew and capacitance are
 # repaired once more; a buffer there only adds to the hold side
-repair_design
+eco_try repair_design
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
