@@ -185,3 +185,109 @@ of the second upsized its driver, which was not locked, moved and was routed
 again (63.0 ps). The ECO reads the slow and fast corners only, so it sees the
 leaf at 67 ps and cannot tell what typical will show. The flat setup miss is a
 shift path timed at 1 ns in functional mode, where ``scan_en`` is held at 0.
+
+Top clock at the routed ECO
+---------------------------
+
+Run pass4ecob left one open sign-off item (9 clock pins at 63.0 ps against
+60 ps at TT), flat setup 9.8 ps short on two scan input paths, and clock
+insertion through both levels at 632.2 ps with 130.8 ps of skew at SS. The
+extracted parasitics of pass4ecob and the flat clock arrivals showed why:
+
+- The free registers' upper tree level was two ``BUFx8`` cells driving 180
+  and 257 um of M4 to M6 wire to 12 and 17 leaf buffers, whose inputs reached
+  242 and 227 ps of slew at SS (216 ps at TT). The tree step judged it by
+  placement estimates, on which it looked fine. Those leaves fed the west
+  port registers (the top's latest sinks) and the leaf of merge buffer 3.
+- That leaf sat 26 to 33 um from 13 of its 30 registers, with its wire there
+  on M2 and M3.
+- The level balance padded slices 1 and 3 with a ``BUFx4`` (39 ps) for a
+  shortfall of 11 ps, so their registers were the latest of all levels.
+- The level balance took each slice's insertion from its views (272.4 ps),
+  while flat timing puts a slice's registers 225 ps behind its pin on
+  average (slice 0 of pass4ecob: mean 521.5 ps, pin 296.3 ps at SS). The top's
+  registers, padded to match, came 67 ps after the slices' on average. The
+  cause of the views' higher figure was not found.
+
+The top's ECO gained a clock step for each (``flow/qcu_top/eco_clock.tcl``;
+the Top physical design chapter gives the rules), and flat timing cuts the
+functional-mode scan input paths after proving ``SE`` at 0 at their flops
+(:doc:`own_checks`). Two routed ECO runs followed:
+
+- **pass4ecoc** (from pass4ecob, ``make top-eco``, two rounds): both upper
+  drivers went to ``BUFx16f``, the slice 1 and 3 level buffers were removed,
+  the leaf of merge buffer 3 went to ``BUFx24`` and 300 delay cells went in
+  for the old flat hold list. The larger upper drivers took the leaf inputs
+  only from 216 to 204 ps at TT, since the wire dominates. Sign-off failed:
+  the 13 registers of that leaf read 67.2 ps at TT, and ``repair_design`` had
+  driven 70 um of wire with an ``HB1xp67`` as a repeater (320.5 ps against
+  320 at four pins). Flat hold at FF missed by 14.9 ps at 2,089 inputs of
+  merge buffers 1 and 3, now that slices 1 and 3 launched 25 ps earlier.
+- **pass4ecod** (from pass4ecoc): round 1 (``make top-eco``, with the flat
+  clock arrivals of pass4ecoc) split the merge buffer 3 leaf, giving the 13
+  far registers a ``BUFx12`` of their own, and removed the level buffer
+  ahead of the top's register root (latest top register 624.2 ps, about
+  595.8 ps without it, latest partition register 594.1 ps). Flat timing of
+  round 1 left one hold endpoint at -0.1 ps. Round 2 stopped three times:
+  in ``repair_timing``'s buffer removal (signal 11), its rebuffering and
+  then ``repair_design`` (RSZ-0074 on a routed net). With setup repair
+  limited to sizing and each stopped repair turned into a warning, round 2
+  ran by hand (``eco_round2.sh`` under ``build/probe``, the same two make
+  calls as ``make top-eco``'s second round) with the hold lists of round 1's
+  flat timing and without the clock arrivals; its three ``repair_design``
+  calls each stopped on RSZ-0074 and were logged as warnings. It added 596
+  delay cells for flat hold; 599 cells changed and 8,537 nets were routed
+  again, to zero violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - pass4ecob
+     - pass4ecoc
+     - pass4ecod
+   * - sign-off verdict
+     - OPEN (clock slew)
+     - FAIL (data slew), clock slew open
+     - PASS, nothing pending
+   * - sign-off setup at SS, hold at FF
+     - +21.8, +9.8 ps
+     - pass
+     - +39.8, +10.6 ps
+   * - clock slew at TT, worst register
+     - 63.0 ps
+     - 67.2 ps
+     - 42.2 ps
+   * - flat setup, ``func`` at SS
+     - -9.8 ps (scan inputs, not cut)
+     - +34.8 ps
+     - +36.0 ps
+   * - flat hold at SS / FF (``func``)
+     - +9.0 / +0.3 ps
+     - +1.0 / -14.9 ps
+     - +30.0 / +3.1 ps
+   * - flat ``shift`` setup, hold at SS / FF
+     - +369 ps, pass
+     - +385.4, -3.7 / -14.9 ps
+     - +390.0, +13.6 / +3.1 ps
+   * - insertion at SS, ``clk``
+     - 501.4 to 632.2 ps
+     - 498.3 to 624.2 ps
+     - 480.6 to 598.4 ps
+   * - skew at SS / FF
+     - 130.8 / 96.4 ps
+     - 126.0 / 104.8 ps
+     - 117.7 / 100.2 ps
+
+In pass4ecod the partitions' registers span 498.8 to 593.9 ps at SS and the
+top's own 480.6 to 598.4 ps, so the skew is the top's own spread: the
+earliest sinks are 33 control registers of merge buffers 0 and 2 and the
+reorder buffer (480.6 to 492 ps), the latest the west port registers of the
+rasterizer behind the slow upper net (598.4 ps). Insertion now meets 600 ps
+at both corners; skew misses by 17.7 ps at SS and 0.2 ps at FF. A delay
+buffer ahead of the early leaves would bring those 33 registers into the
+window that the slices' earliest register opens (498.8 to 598.8 ps), with
+0.4 ps to spare at the latest top sink; that round was not run in this pass.
+The robust repair is to build the top's tree again: the upper level with
+repeaters, the level balance with a measured ``BUFx4`` step and the
+partitions' insertion taken from flat timing.

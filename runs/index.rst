@@ -298,6 +298,30 @@ are empty where the run stopped before the stage that measures them.
      - 30,405 placed, 2,502 flat hold cells
      - 4,938.2
      - :doc:`closure`
+   * - top pass4ecoc
+     - ``c7dbace``
+     - top
+     - routed ECO, two rounds, clock steps; SIGNOFF FAIL (4 data pins at 320.5 ps), clock slew open (67.2 ps at TT)
+     - pass (sign-off); flat +34.8
+     - 0
+     - pass (sign-off); flat -14.9 at FF
+     - 0
+     - 0 (sign-off drc)
+     - 300 more flat hold cells
+     -
+     - :doc:`closure`
+   * - top pass4ecod
+     - ``e133f7f``, round 2 ``e10e188``
+     - top
+     - routed ECO: leaf split, top register pad removed; round 2 by hand with flat lists; SIGNOFF PASS
+     - +39.8 (sign-off); flat +36.0
+     - 0
+     - +10.6 (sign-off); flat +3.1 at FF
+     - 0
+     - 0 (sign-off drc)
+     - 596 more flat hold cells
+     - 4,993.1
+     - :doc:`closure`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

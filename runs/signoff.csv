@@ -35,16 +35,16 @@ qcu_top,bench_burst_quad_rate,0.9965
 qcu_top,bench_quad_in_rate,1
 qcu_top,bench_quad_out_rate,1.0003
 qcu_top,bench_quad_out_raw_rate,0.9767
-qcu_top,cell_area_um2,4938.16
+qcu_top,cell_area_um2,4993.14
 qcu_top,core_area_um2,73325.7
 qcu_top,die_area_um2,73939.4
 qcu_top,excepted_endpoints,434
 qcu_top,exceptions,11
-qcu_top,hold_slack_ns,0.009791
+qcu_top,hold_slack_ns,0.010554
 qcu_top,max_delays_ns,1
 qcu_top,period_ns,1
-qcu_top,power_mw,232.323
-qcu_top,setup_slack_ns,0.021786
+qcu_top,power_mw,232.374
+qcu_top,setup_slack_ns,0.039805
 qcu_top,synth_cells,16888
 qcu_top,timed_endpoints,39924
-qcu_top,wire_length_um,357700
+qcu_top,wire_length_um,358481
