@@ -90,8 +90,10 @@ ran with earlier versions of the ECO script (`runs/closure.rst` lists them).
 `c7dbace`: both partitions went to GDS, through their ECO runs and to
 `SIGNOFF PASS` (slice setup +21.8 ps and hold +9.4 ps, the hub exactly as
 pass3ecoc), and the top to GDS; the top's ECO then stopped on a flat hold
-endpoint that is an output port, which `e10e188` fixes. The steps after it
-were not run again.
+endpoint that is an output port, which `e10e188` fixes. The later steps ran
+on the routed top without its ECO, whose sign-off failed on 10 data pins at
+361.8 ps of slew at SS and 4 clock pins at 61.3 ps at TT (setup +1.3 ps, hold
++12.6 ps). It was not run again after the fix.
 
 ## Documents
 
