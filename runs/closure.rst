@@ -232,9 +232,10 @@ functional-mode scan input paths after proving ``SE`` at 0 at their flops
   in ``repair_timing``'s buffer removal (signal 11), its rebuffering and
   then ``repair_design`` (RSZ-0074 on a routed net). With setup repair
   limited to sizing and each stopped repair turned into a warning, round 2
-  ran by hand (``eco_round2.sh`` under ``build/probe``, the same two make
-  calls as ``make top-eco``'s second round) with the hold lists of round 1's
-  flat timing and without the clock arrivals; its three ``repair_design``
+  ran by hand as the two flow calls of ``make top-eco``'s second round
+  (``RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 run``, then
+  ``do-6_report do-gds``, with ``QCU_ECO_CLOCK_TCL`` set), given the hold
+  lists of round 1's flat timing and no clock arrivals; its three ``repair_design``
   calls each stopped on RSZ-0074 and were logged as warnings. It added 596
   delay cells for flat hold; 599 cells changed and 8,537 nets were routed
   again, to zero violations.
