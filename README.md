@@ -93,7 +93,10 @@ pass3ecoc), and the top to GDS; the top's ECO then stopped on a flat hold
 endpoint that is an output port, which `e10e188` fixes. The later steps ran
 on the routed top without its ECO, whose sign-off failed on 10 data pins at
 361.8 ps of slew at SS and 4 clock pins at 61.3 ps at TT (setup +1.3 ps, hold
-+12.6 ps). It was not run again after the fix.
++12.6 ps), flat hold missed by 5.2 ps at FF, and insertion reached 631.8 ps
+with 131.0 ps of skew at SS. The run ended with 13 steps passed and 4 failed
+(top ECO, top sign-off, flat timing, clock insertion). It was not run again
+after the fix.
 
 ## Documents
 
