@@ -411,7 +411,39 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# a pin without an access point (DRT-1231) stopped the hub's ECO (run r6t,
+# round 1) on a register next to no change, as it had stopped others before.
+# the nets of that pin's cell are routed again from their global routes, and
+# the detailed route runs again, three times at most. the pin's name is read
+# from this run's log, where the router writes it.
+set route_attempt 1
+while {[catch {detailed_route {*}$route_args} route_message]} {
+  set pin_name ""
+  set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {[file exists $log_path]} {
+    set log_file [open $log_path]
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]] {
+      set pin_name $name
+    }
+    close $log_file
+  }
+  if {![string match *DRT-1231* $route_message] || $route_attempt >= 4 || $pin_name eq ""} {
+    utl::error FLW 969 "eco: detailed route stopped ($route_message) at attempt $route_attempt, pin '$pin_name'"
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 969 "eco: detailed route stopped at $pin_name, whose cell is not found"
+  }
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  utl::warn FLW 970 "eco: no access point at $pin_name, its cell's nets are routed again (attempt [incr route_attempt])"
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
