@@ -322,6 +322,78 @@ are empty where the run stopped before the stage that measures them.
      - 596 more flat hold cells
      - 4,993.1
      - :doc:`closure`
+   * - slice r6
+     - ``2d53a56``
+     - slice
+     - routed by ``make signoff`` from a clean clone, 10 threads
+     - +17.1 (routed, ECO's first timing)
+     - 0
+     - +7.4 (routed, ECO's first timing)
+     - 0
+     -
+     - 22,296 synthesized
+     -
+     - :doc:`rebuild`
+   * - hub r6
+     - ``2d53a56``
+     - hub
+     - routed by ``make signoff`` from a clean clone, 5 threads
+     - +34.2 (routed, ECO's first timing)
+     - 0
+     - +10.5 (routed, ECO's first timing)
+     - 0
+     -
+     - 4,109 synthesized
+     -
+     - :doc:`rebuild`
+   * - slice r6eco
+     - ``bee6a54``
+     - slice
+     - routed ECO from r6, 8 threads, two rounds; SIGNOFF PASS
+     - +25.2 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 28,751 placed
+     - 4,190.4
+     - :doc:`rebuild`
+   * - hub r6eco
+     - ``bee6a54``
+     - hub
+     - routed ECO from r6, nothing to repair in either round; SIGNOFF PASS
+     - +34.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 5,851 placed
+     - 994.6
+     - :doc:`rebuild`
+   * - top r6
+     - ``2d53a56``
+     - top
+     - routed with the views of slice and hub r6, 6 threads
+     - flat +29.6
+     - 0
+     - flat -12.6 at FF (433 endpoints)
+     - 0
+     -
+     -
+     -
+     - :doc:`rebuild`
+   * - top r6eco
+     - ``bee6a54``
+     - top
+     - routed ECO from r6, two rounds, clock steps, flat hold lists left for the next run
+     - flat +43.8
+     - 0
+     - flat -8.2 at FF (112 endpoints)
+     - 0
+     - see :doc:`rebuild`
+     -
+     -
+     - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -11,7 +11,9 @@ partition (`qcu_slice`), with 30 SRAM macros.
 
 Every level is **signed off** (`SIGNOFF PASS`) on the frozen RTL: the slice
 and the hub in runs pass3ecoc, the top in run pass4ecod, with nothing on the
-pending list. Flat timing across the levels passes setup and hold in both
+pending list. Their databases were lost with the machine that held them; the
+partitions were built again and signed off (runs r6eco), the top not yet
+([Rebuild](runs/rebuild.rst)). Flat timing across the levels passes setup and hold in both
 modes. Clock insertion through both levels meets 600 ps, but its skew misses
 100 ps at SS (117.7 ps) and at FF (100.2 ps); see Open below.
 
@@ -98,6 +100,16 @@ with 131.0 ps of skew at SS. The run ended with 13 steps passed and 4 failed
 (top ECO, top sign-off, flat timing, clock insertion). It was not run again
 after the fix.
 
+The build folder of the runs of record was later lost with the machine that
+held it, and every level was built again ([Rebuild](runs/rebuild.rst)).
+`make signoff RUN=r6 NUM_CORES=10` from a clean clone of `2d53a56` took both
+partitions to GDS and their views (steps `slice_layout` and `hub_layout`
+passed) and was then stopped; the partitions' ECO runs r6eco, the top's run
+r6 and its ECO runs followed by hand with the same make targets, the top's
+layout with the views of r6 rather than r6eco. Both partitions' r6eco runs
+are `SIGNOFF PASS` (slice setup +25.2 ps, hold +9.6 ps; the hub with the same
+sign-off figures as pass3ecoc).
+
 ## Documents
 
 The specification is in `doc/` (reStructuredText, `doc/index.rst` first). The
@@ -113,11 +125,17 @@ The record of this pass is [Closing the open checks](runs/closure.rst).
   meets 600 ps (598.4 ps at SS). The partitions' registers span 498.8 to
   593.9 ps at SS and the top's own 480.6 to 598.4 ps: the top's free tree has
   a slow upper level (leaf inputs up to 242 ps of slew at SS) and its level
-  balance overshoots (`runs/closure.rst`, Top clock at the routed ECO). A
-  delay buffer ahead of the 33 earliest top registers' leaves was not tried;
-  the robust repair is to build the top's tree again.
+  balance overshoots (`runs/closure.rst`, Top clock at the routed ECO). The
+  partitions alone spread over 95 ps: a routed slice's registers span 92.4 ps
+  at SS (run r6), because the tree step balances its branches by an estimate
+  that routing misses by up to 30 ps a branch. Two balances of the slice's
+  tree, at the tree step and at the routed ECO, were tried and taken out
+  again ([Rebuild](runs/rebuild.rst)); a balance of the routed tree needs the
+  timer in the loop. In the rebuilt top (run r6eco) insertion also misses
+  600 ps again (655.9 ps at SS, the west port registers behind the slow upper
+  net), with 167.5 ps of skew.
 - The slice's own clock skew is 83 ps against the plan's 50 ps partition
-  share (sign-off's partition limits pass).
+  share (86.2 ps in the rebuilt run r6eco; sign-off's partition limits pass).
 - The level balance takes each partition's insertion from its views
   (272.4 ps for the slice), 47 ps above what flat timing shows inside a slice;
   the cause was not found. The top's ECO corrects for it from the flat clock
