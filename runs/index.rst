@@ -385,14 +385,14 @@ are empty where the run stopped before the stage that measures them.
    * - top r6eco
      - ``bee6a54``
      - top
-     - routed ECO from r6, two rounds, clock steps, flat hold lists left for the next run
-     - flat +43.8
+     - routed ECO from r6, two rounds, clock steps, flat hold lists left for the next run; SIGNOFF FAIL (port skew, one slew pin)
+     - +22.3 (sign-off); flat +43.8
      - 0
-     - flat -8.2 at FF (112 endpoints)
+     - +11.1 (sign-off); flat -8.2 at FF (112 endpoints)
      - 0
-     - see :doc:`rebuild`
+     - 0 (sign-off drc)
      -
-     -
+     - 4,902.7
      - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.

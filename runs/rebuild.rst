@@ -189,5 +189,11 @@ west port registers behind the upper net of the free tree whose buffer loads
 read 260.6 ps of slew before its driver was upsized; in pass4ecob that net
 was 257 um of wire, which a larger driver does not cure (Closing the open
 checks, Top clock at the routed ECO). Its length in r6 was not measured. The top's
-second ECO run (r6ecoeco2, with the flat lists of r6eco) was started; its
-results are not in this record.
+sign-off of r6eco (``signoff run`` with the r6eco views and partition GDS,
+not recorded) is SIGNOFF FAIL on two checks: clock port skew, where 130 of
+433 port registers lie more than 50 ps from the mean at every corner (the
+rasterizer's port registers, 75.8 ps at SS), and slew, one pin at 334 ps
+against 320 at SS (``place6967/A``). Setup +22.3 ps at SS, hold +11.1 ps at
+FF, clock slew 39.7 ps at TT, IR drop 2.07%, DRC and LVS clean, cell area
+4,902.7 um2. The top's second ECO run (r6ecoeco2, with the flat lists of
+r6eco) was started; its results are not in this record.

@@ -12,7 +12,8 @@ partition (`qcu_slice`), with 30 SRAM macros.
 Every level is **signed off** (`SIGNOFF PASS`) on the frozen RTL: the slice
 and the hub in runs pass3ecoc, the top in run pass4ecod, with nothing on the
 pending list. Their databases were lost with the machine that held them; the
-partitions were built again and signed off (runs r6eco), the top not yet
+partitions were built again and signed off (runs r6eco); the rebuilt top
+(run r6eco) is `SIGNOFF FAIL` on clock port skew and one slew pin
 ([Rebuild](runs/rebuild.rst)). Flat timing across the levels passes setup and hold in both
 modes. Clock insertion through both levels meets 600 ps, but its skew misses
 100 ps at SS (117.7 ps) and at FF (100.2 ps); see Open below.
@@ -133,7 +134,9 @@ The record of this pass is [Closing the open checks](runs/closure.rst).
   again ([Rebuild](runs/rebuild.rst)); a balance of the routed tree needs the
   timer in the loop. In the rebuilt top (run r6eco) insertion also misses
   600 ps again (655.9 ps at SS, the west port registers behind the slow upper
-  net), with 167.5 ps of skew.
+  net), with 167.5 ps of skew; the same registers fail sign-off's port skew
+  there (75.8 ps from the mean against 50 ps), which pass4ecod passed. A
+  repeater on that upper net is the next step; it was not written.
 - The slice's own clock skew is 83 ps against the plan's 50 ps partition
   share (86.2 ps in the rebuilt run r6eco; sign-off's partition limits pass).
 - The level balance takes each partition's insertion from its views
