@@ -19,12 +19,19 @@
 #   average. The top's registers then came 67 ps after the slices' on
 #   average, the top held the latest sinks of all levels (624.2 ps at SS),
 #   and the slices' outputs into merge buffers 1 and 3 missed hold at FF by
-#   up to 14.9 ps in flat timing. With the flat clock arrivals given
-#   (QCU_ECO_CLOCK_ARRIVALS, written by make clock-insertion), the level
-#   buffer nearest the top's register root goes while the top's latest
-#   register at SS is later than every partition register and would lie
-#   nearer the latest partition register without it.
-#   Without the file this step is left out, and the ECO's log says so.
+#   up to 14.9 ps in flat timing. Removing the level buffers ahead of the
+#   top's root, as runs pass4ecoc to r6ecoeco2 did, moves every branch of the
+#   top alike, while its branches lay 160 ps apart (run r6ecoeco2: free
+#   registers from 432.8 ps, the rasterizer's gated registers to 600.2 ps,
+#   the partitions from 509.2 to 605.9 ps). With the flat clock arrivals
+#   given (QCU_ECO_CLOCK_ARRIVALS, written by make clock-insertion), each
+#   branch of the top (a clock gate, or the free registers' root) therefore
+#   gets pads ahead of its root, or loses pads there, until its mean lies
+#   within half a pad of the middle of the partitions' window at SS, and
+#   each leaf of the free registers that still lies more than a pad short of
+#   it gets pads of its own. A branch behind a net that the same round
+#   repeats waits for the next flat run. Without the file this step is left
+#   out, and the ECO's log says so.
 # - the leaf buffer of merge buffer 3's control registers sits 26 to 33 um
 #   from 13 of its 30 registers, and its wire there runs on M2 and M3. Those
 #   pins reached 67.2 ps at TT against 60, however large the driver (BUFx24)
@@ -50,6 +57,22 @@ set eco_clock_leaf_limit 58.0
 set eco_clock_leaf_far 15.0
 set eco_clock_leaf_cell BUFx12_ASAP7_75t_L
 
+# a slow net whose driver is already that large gets a repeater instead: its
+# loads more than this far from the driver, on either side of it, move behind
+# a BUFx16f halfway to them. in run r6ecoeco2 one BUFx16f drove 144 um of
+# wire to the rasterizer's gate pads (261.3 ps of slew at their inputs), and
+# the free tree's upper nets reached 249.5 and 164.5 ps over 180 and 118 um.
+set eco_clock_repeat_far 40.0
+
+# branches of the top's tree against the partitions' window, by flat timing:
+# each clock gate of the top and the free registers' root start a branch.
+# in run r6ecoeco2 the top's free registers came 75 ps before the middle of
+# the partitions' window and the rasterizer's gated branch 34 ps after it.
+# pads are BUFx4 cells, which gave 29.6 to 33.4 ps at SS on short nets there.
+set eco_clock_pad_cell BUFx4_ASAP7_75t_L
+set eco_clock_pad_delay 30.0
+set eco_clock_pad_max 4
+
 proc eco_clock_slew {iterm} {
   get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
 }
@@ -73,9 +96,182 @@ proc eco_clock_level_chain {block inst_name} {
   return $chain
 }
 
+# the clock net's driver above a pin, or NULL
+proc eco_clock_driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
+proc eco_clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# the branch of a register clock pin: its clock gate, or the free root
+# (clktrunk_free), the buffer that drives the pin, and whether a net that
+# this round repeats lies on the way up to the top's root buffer
+proc eco_clock_branch_of {iterm} {
+  set branch ""
+  set leaf ""
+  set behind 0
+  set inst [eco_clock_driver_of $iterm]
+  while {$inst ne "NULL"} {
+    set name [$inst getName]
+    if {[dict exists $::eco_clock_repeated $name]} {
+      set behind 1
+    }
+    if {$leaf eq ""} {
+      set leaf $name
+    }
+    set master [[$inst getMaster] getName]
+    if {$branch eq "" && [string match ICG* $master]} {
+      set branch $name
+    } elseif {$branch eq "" && [string match clktrunk_free* $name]} {
+      set branch $name
+    }
+    if {$name eq "clock_top" || (![string match BUF* $master] && ![string match ICG* $master])} {
+      break
+    }
+    set inst [eco_clock_driver_of [eco_clock_input $inst]]
+  }
+  return [list $branch $leaf $behind]
+}
+
+# pads straight ahead of an input pin, nearest first: buffers named as pads
+# whose output net reaches that pin alone
+proc eco_clock_pad_chain {iterm} {
+  set chain {}
+  set inst [eco_clock_driver_of $iterm]
+  while {$inst ne "NULL" && [regexp {^(clkbuf_pad|eco_clock_pad)} [$inst getName]]} {
+    set loads 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    lappend chain $inst
+    set inst [eco_clock_driver_of [$inst findITerm A]]
+  }
+  return $chain
+}
+
+proc eco_clock_balance_plan {block path} {
+  global eco_clock_pad_delay eco_clock_pad_max
+  set plan {}
+  # the partitions' window at the slow corner, and the top's clk sinks
+  set partition_min ""
+  set partition_max ""
+  set top {}
+  set arrivals_file [open $path]
+  foreach line [split [read $arrivals_file] "\n"] {
+    if {[llength $line] != 5 || [lindex $line 0] ne "clk" || [lindex $line 1] ne "slow"} {
+      continue
+    }
+    lassign $line clock corner level pin_name arrival
+    if {$level eq "top"} {
+      lappend top [list $pin_name $arrival]
+    } else {
+      if {$partition_min eq "" || $arrival < $partition_min} {
+        set partition_min $arrival
+      }
+      if {$partition_max eq "" || $arrival > $partition_max} {
+        set partition_max $arrival
+      }
+    }
+  }
+  close $arrivals_file
+  if {![llength $top] || $partition_min eq ""} {
+    utl::error FLW 956 "eco: no clk arrivals at the slow corner for both the top and the partitions in $path"
+  }
+  set target [expr {($partition_min + $partition_max) / 2.0}]
+
+  # arrivals by branch and by leaf
+  set branch_sum [dict create]
+  set leaf_sum [dict create]
+  set leaf_branch [dict create]
+  set behind [dict create]
+  set outside 0
+  foreach entry $top {
+    lassign $entry pin_name arrival
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 960 "eco: the clock arrivals name $pin_name, which the top does not have"
+    }
+    lassign [eco_clock_branch_of [sta::sta_to_db_pin $pin]] branch leaf repeated
+    if {$branch eq ""} {
+      incr outside
+      continue
+    }
+    dict lappend branch_sum $branch $arrival
+    dict lappend leaf_sum $leaf $arrival
+    dict set leaf_branch $leaf $branch
+    if {$repeated} {
+      dict set behind $branch 1
+    }
+  }
+  utl::info FLW 961 [format "eco: partitions' window %.1f to %.1f ps at SS, target %.1f ps; %d top sinks in %d branches, %d outside them" \
+    $partition_min $partition_max $target [llength $top] [dict size $branch_sum] $outside]
+
+  set shift [dict create]
+  dict for {branch arrivals} $branch_sum {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set shift $branch 0.0
+    # a branch behind a net that this round repeats waits for the next flat run
+    if {[dict exists $behind $branch]} {
+      utl::info FLW 962 [format "eco: branch %s at %.1f ps lies behind a repeated net and waits" $branch $mean]
+      continue
+    }
+    set inst [$block findInst $branch]
+    set root [eco_clock_input $inst]
+    set root_name "$branch/[[$root getMTerm] getName]"
+    set delta [expr {$target - $mean}]
+    if {$delta > $eco_clock_pad_delay / 2.0} {
+      set count [expr {min($eco_clock_pad_max, int(round($delta / $eco_clock_pad_delay)))}]
+      lappend plan [list pad $root_name $count $mean $target]
+      dict set shift $branch [expr {$count * $eco_clock_pad_delay}]
+    } elseif {$delta < -$eco_clock_pad_delay / 2.0} {
+      set moved 0.0
+      foreach pad [eco_clock_pad_chain $root] {
+        set delay [expr {[eco_clock_arrival [$pad getName]/Y] - [eco_clock_arrival [$pad getName]/A]}]
+        if {abs($delta + $moved + $delay) >= abs($delta + $moved)} {
+          break
+        }
+        set moved [expr {$moved - $delay}]
+        lappend plan [list unpad [$pad getName] $branch $mean [expr {$mean + $moved}] $target]
+      }
+      dict set shift $branch $moved
+    }
+  }
+
+  # leaves of the free registers, which spread over whole pads
+  dict for {leaf arrivals} $leaf_sum {
+    set branch [dict get $leaf_branch $leaf]
+    if {![string match clktrunk_free* $branch] || [dict exists $behind $branch] || $leaf eq $branch} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [dict get $shift $branch]}]
+    set delta [expr {$target - $mean}]
+    if {$delta > $eco_clock_pad_delay} {
+      set count [expr {min(3, int(round($delta / $eco_clock_pad_delay)))}]
+      set inst [$block findInst $leaf]
+      lappend plan [list pad "$leaf/[[[eco_clock_input $inst] getMTerm] getName]" $count $mean $target]
+    }
+  }
+  return $plan
+}
+
 proc eco_clock_plan {block} {
   global eco_clock_input_limit eco_clock_driver eco_clock_small
   set plan {}
+  set ::eco_clock_repeated [dict create]
 
   # slow upper nets
   foreach net [$block getNets] {
@@ -83,7 +279,9 @@ proc eco_clock_plan {block} {
       continue
     }
     set driver [[$net getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ni $eco_clock_small} {
+    set master [[$driver getMaster] getName]
+    set small [expr {$master in $eco_clock_small}]
+    if {!$small && ![string match BUFx16f* $master] && ![string match BUFx24* $master]} {
       continue
     }
     set worst 0.0
@@ -92,8 +290,48 @@ proc eco_clock_plan {block} {
         set worst [expr {max($worst, [eco_clock_slew $iterm])}]
       }
     }
-    if {$worst > $eco_clock_input_limit} {
+    if {$worst <= $eco_clock_input_limit} {
+      continue
+    }
+    if {$small} {
       lappend plan [list upsize [$driver getName] $worst]
+      continue
+    }
+    # far loads, split on the axis along which they spread most
+    global eco_clock_repeat_far
+    set unit [$block getDbUnitsPerMicron]
+    lassign [$driver getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $eco_clock_repeat_far * $unit} {
+        lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$x - $dx}] [expr {$y - $dy}]]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load $far {
+      lappend xs [lindex $load 1]
+      lappend ys [lindex $load 2]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    foreach side {-1 1} {
+      set group {}
+      foreach load $far {
+        if {($side < 0) == ([lindex $load $axis] < 0)} {
+          lappend group [lindex $load 0]
+        }
+      }
+      if {[llength $group]} {
+        lappend plan [list repeat [$driver getName] $worst $group]
+        dict set ::eco_clock_repeated [$driver getName] 1
+      }
     }
   }
 
@@ -145,45 +383,11 @@ proc eco_clock_plan {block} {
   # before it must not size delay cells by flat slacks from before it either
   set ::eco_clock_moved $arrivals_done
   if {$arrivals_done} {
-    utl::info FLW 959 "eco: the flat clock arrivals were used in an earlier round, the top's level buffers stand"
+    utl::info FLW 959 "eco: the flat clock arrivals were used in an earlier round, the top's branches stand"
   } elseif {$::eco_clock_arrivals_key ne ""} {
-    set top_latest ""
-    set partition_latest ""
-    set arrivals_file [open $::env(QCU_ECO_CLOCK_ARRIVALS)]
-    foreach line [split [read $arrivals_file] "\n"] {
-      if {[llength $line] != 5 || [lindex $line 0] ne "clk" || [lindex $line 1] ne "slow"} {
-        continue
-      }
-      set arrival [lindex $line 4]
-      if {[lindex $line 2] eq "top"} {
-        if {$top_latest eq "" || $arrival > $top_latest} {
-          set top_latest $arrival
-        }
-      } elseif {$partition_latest eq "" || $arrival > $partition_latest} {
-        set partition_latest $arrival
-      }
-    }
-    close $arrivals_file
-    if {$top_latest eq "" || $partition_latest eq ""} {
-      utl::error FLW 956 "eco: no clk arrivals at the slow corner for both the top and the partitions in $::env(QCU_ECO_CLOCK_ARRIVALS)"
-    }
-    set root_net [[[$block findInst clock_top] findITerm A] getNet]
-    set latest $top_latest
-    while {$latest > $partition_latest && [$root_net getFirstOutput] ne "NULL"} {
-      set pad [[$root_net getFirstOutput] getInst]
-      if {![string match clkbuf_level* [$pad getName]]} {
-        break
-      }
-      set delay [expr {[eco_clock_arrival [$pad getName]/Y] - [eco_clock_arrival [$pad getName]/A]}]
-      if {abs($latest - $delay - $partition_latest) >= abs($latest - $partition_latest)} {
-        break
-      }
-      lappend plan [list unpad [$pad getName] $latest [expr {$latest - $delay}] $partition_latest]
-      set latest [expr {$latest - $delay}]
-      set root_net [[$pad findITerm A] getNet]
-    }
+    set plan [concat $plan [eco_clock_balance_plan $block $::env(QCU_ECO_CLOCK_ARRIVALS)]]
   } else {
-    utl::info FLW 957 "eco: no flat clock arrivals given, the top's level buffers are left as they are"
+    utl::info FLW 957 "eco: no flat clock arrivals given, the top's branches are left as they are"
   }
 
   # slices one block, clocked alike
@@ -220,7 +424,7 @@ proc eco_clock_plan {block} {
     }
   }
   foreach step $plan {
-    if {[lindex $step 0] in {unpad unbuffer}} {
+    if {[lindex $step 0] in {repeat pad unpad unbuffer}} {
       set ::eco_clock_moved 1
     }
   }
@@ -279,10 +483,59 @@ proc eco_clock_apply {block plan} {
       $buffer setPlacementStatus PLACED
       utl::info FLW 955 [format "eco: leaf %s split, %d registers more than %.0f um away to %s, %.1f ps at its registers" \
         $driver_name [llength $far] $::eco_clock_leaf_far [$buffer getName] $worst]
+    } elseif {$kind eq "repeat"} {
+      # far loads of a slow net behind a repeater halfway to them
+      lassign $step kind driver_name worst group
+      set driver [$block findInst $driver_name]
+      set net [[$driver findITerm Y] getNet]
+      lassign [$driver getLocation] dx dy
+      set x_sum 0.0
+      set y_sum 0.0
+      set iterms {}
+      foreach pin_name $group {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+        lappend iterms $iterm
+        lassign [$iterm getAvgXY] found x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+      }
+      set index 0
+      while {[$block findInst eco_clock_repeat_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_driver] eco_clock_repeat_$index]
+      set output [odb::dbNet_create $block eco_clock_repeat_net_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set count [llength $group]
+      $buffer setLocation [expr {round(($dx + $x_sum / $count) / 2.0)}] [expr {round(($dy + $y_sum / $count) / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 963 [format "eco: %d loads of %s more than %.0f um away behind repeater %s, %.1f ps at its buffer loads" \
+        $count $driver_name $::eco_clock_repeat_far [$buffer getName] $worst]
+    } elseif {$kind eq "pad"} {
+      global eco_clock_pad_cell
+      lassign $step kind pin_name count mean target
+      set unit [$block getDbUnitsPerMicron]
+      for {set index 0} {$index < $count} {incr index} {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $eco_clock_pad_cell -net [[$iterm getNet] getName] -load_pins [list [sta::find_pin $pin_name]] \
+          -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+          -buffer_name eco_clock_pad -net_name eco_clock_pad_net
+      }
+      utl::info FLW 964 [format "eco: %d pads ahead of %s, mean %.1f ps to about %.1f ps, target %.1f ps" \
+        $count $pin_name $mean [expr {$mean + $count * $::eco_clock_pad_delay}] $target]
     } elseif {$kind eq "unpad"} {
-      # a level buffer ahead of the top's register root: its loads go to its
-      # input net
-      lassign $step kind inst_name latest without partition_latest
+      # a pad ahead of a branch root: its one load goes to its input net
+      lassign $step kind inst_name branch mean without target
       set inst [$block findInst $inst_name]
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm Y] getNet]
@@ -303,8 +556,8 @@ proc eco_clock_apply {block plan} {
       if {[$input getWire] ne "NULL"} {
         odb::dbWire_destroy [$input getWire]
       }
-      utl::info FLW 958 [format "eco: level buffer %s ahead of the top's registers removed, latest top register %.1f ps to about %.1f ps, latest partition register %.1f ps" \
-        $inst_name $latest $without $partition_latest]
+      utl::info FLW 958 [format "eco: pad %s ahead of branch %s removed, mean %.1f ps to about %.1f ps, target %.1f ps" \
+        $inst_name $branch $mean $without $target]
     } elseif {$kind eq "unbuffer"} {
       lassign $step kind inst_name slice arrival without earliest
       set inst [$block findInst $inst_name]
