@@ -56,16 +56,20 @@ pair slice_eco hub_eco "make RUN=$eco ECO_FROM=$run NUM_CORES=$cores slice-eco s
 step top_layout make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$eco top-finish
 # flat timing of the routed top names the hold endpoints that the partitions'
 # views hide, and the clock arrivals through both levels by which the top's
-# ECO evens its registers out against the partitions'. Both fail on misses,
-# so only their lists are kept here; the ECO fails if one is missing. A
-# round that moves the clock leaves the hold list to the next flat run, so
-# the top takes two ECO runs with flat timing before each.
-for round in eco eco2; do
+# ECO balances its branches against the partitions' window. Both fail on
+# misses, so only their lists are kept here; the ECO fails if one is missing.
+# A round that moves the clock leaves the hold list to the next flat run. The
+# first round repeats the slow clock nets and pads the branches not behind
+# them, the second pads those, and the third, given no clock arrivals, leaves
+# the branches as they are and takes the flat hold list.
+for round in eco eco2 eco3; do
   flat=$log/flat_before_$round
   make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat flat-timing > $flat.log 2>&1
   make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat clock-insertion >> $flat.log 2>&1
+  arrivals=$PWD/$flat/clock_func.txt
+  [ $round = eco3 ] && arrivals=
   step top_$round make RUN=$eco TOP_CORES=$cores TOP_BUILD=${top_build}$round TOP_ECO_FROM=$top_build \
-    PARTITION_RUN=$eco QCU_ECO_CLOCK_ARRIVALS=$PWD/$flat/clock_func.txt \
+    PARTITION_RUN=$eco QCU_ECO_CLOCK_ARRIVALS=$arrivals \
     QCU_ECO_HOLD_ENDPOINTS="$PWD/$flat/hold_endpoints_func.txt $PWD/$flat/hold_endpoints_shift.txt" top-eco
   top_build=${top_build}$round
 done

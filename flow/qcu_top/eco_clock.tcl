@@ -431,6 +431,28 @@ proc eco_clock_plan {block} {
   return $plan
 }
 
+# a new clock buffer PREFIX_N of MASTER on the net PARENT, driving the pins
+# of ITERMS from its own net PREFIX_net_N, at X Y; PARENT's wire is left to
+# the caller
+proc eco_clock_new_buffer {block master prefix parent iterms x y} {
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+  set output [odb::dbNet_create $block ${prefix}_net_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc eco_clock_apply {block plan} {
   global eco_clock_driver
   set db [ord::get_db]
@@ -454,33 +476,21 @@ proc eco_clock_apply {block plan} {
       set parent [[$driver findITerm A] getNet]
       set x_sum 0.0
       set y_sum 0.0
+      set iterms {}
       foreach pin_name $far {
         set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+        lappend iterms $iterm
         lassign [[$iterm getInst] getLocation] x y
         set x_sum [expr {$x_sum + $x}]
         set y_sum [expr {$y_sum + $y}]
       }
-      set index 0
-      while {[$block findInst eco_clock_leaf_$index] ne "NULL"} {
-        incr index
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_leaf_cell] eco_clock_leaf_$index]
-      set leaf [odb::dbNet_create $block eco_clock_leaf_net_$index]
-      $leaf setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $leaf
-      foreach pin_name $far {
-        set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
-        $iterm disconnect
-        $iterm connect $leaf
-      }
+      set buffer [eco_clock_new_buffer $block $eco_clock_leaf_cell eco_clock_leaf $parent $iterms \
+        [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]]
       # the old leaf's wire still reaches the moved pins
       set old_leaf [[$driver findITerm Y] getNet]
       if {[$old_leaf getWire] ne "NULL"} {
         odb::dbWire_destroy [$old_leaf getWire]
       }
-      $buffer setLocation [expr {round($x_sum / [llength $far])}] [expr {round($y_sum / [llength $far])}]
-      $buffer setPlacementStatus PLACED
       utl::info FLW 955 [format "eco: leaf %s split, %d registers more than %.0f um away to %s, %.1f ps at its registers" \
         $driver_name [llength $far] $::eco_clock_leaf_far [$buffer getName] $worst]
     } elseif {$kind eq "repeat"} {
@@ -499,25 +509,12 @@ proc eco_clock_apply {block plan} {
         set x_sum [expr {$x_sum + $x}]
         set y_sum [expr {$y_sum + $y}]
       }
-      set index 0
-      while {[$block findInst eco_clock_repeat_$index] ne "NULL"} {
-        incr index
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster $eco_clock_driver] eco_clock_repeat_$index]
-      set output [odb::dbNet_create $block eco_clock_repeat_net_$index]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $output
-      }
+      set count [llength $group]
+      set buffer [eco_clock_new_buffer $block $eco_clock_driver eco_clock_repeat $net $iterms \
+        [expr {($dx + $x_sum / $count) / 2.0}] [expr {($dy + $y_sum / $count) / 2.0}]]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      set count [llength $group]
-      $buffer setLocation [expr {round(($dx + $x_sum / $count) / 2.0)}] [expr {round(($dy + $y_sum / $count) / 2.0)}]
-      $buffer setPlacementStatus PLACED
       utl::info FLW 963 [format "eco: %d loads of %s more than %.0f um away behind repeater %s, %.1f ps at its buffer loads" \
         $count $driver_name $::eco_clock_repeat_far [$buffer getName] $worst]
     } elseif {$kind eq "pad"} {
