@@ -187,24 +187,35 @@ eco_hold_repair
 eco_try repair_design -slew_margin 20 -cap_margin 20
 eco_hold_repair
 
+# the pins that report_check_types names over a limit, as instance and pin
+proc eco_violators {block check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name limit]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 934 "eco: no instance $inst_name"
+    }
+    lappend pins [list $inst $pin_name $limit]
+  }
+  return $pins
+}
+
 # capacitance misses that repair_design leaves
 # AOI21 has no size above x1, and repair_design does not buffer a routed net
 # (run pass3ecob, _28793_ at 24.5 fF against 23.04). Loads more than 5 um from
 # such a driver move behind a buffer beside it.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set misses [sta::redirect_string_end]
-foreach line [split $misses "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-    continue
-  }
-  set driver [$block findInst $inst_name]
-  if {$driver eq "NULL"} {
-    set driver [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$driver eq "NULL"} {
-    utl::error FLW 934 "eco: no instance $inst_name"
-  }
+foreach entry [eco_violators $block -max_capacitance] {
+  lassign $entry driver pin_name
+  set inst_name [$driver getName]
   set net [[$driver findITerm $pin_name] getNet]
   lassign [$driver getLocation] x y
   set far {}
@@ -221,6 +232,45 @@ foreach line [split $misses "\n"] {
       -buffer_name eco_cap -net_name eco_cap_net
     utl::info FLW 933 "eco: [llength $far] loads of $inst_name/$pin_name behind a buffer"
   }
+}
+
+# slew misses that repair_design leaves
+# with the routed parasitics repair_design reads no estimate (EST-0027): in
+# both rounds of the top's run r6eco4 it found three slew misses and changed
+# nothing, and sign-off then read 336.3 ps against 320 at place6967/A, on a
+# configuration net that an INVx3 drives to every slice. The driver of each
+# net with a pin over the limit is sized up, while the timer with the routed
+# parasitics shows that pin within 10 ps of the limit or over it.
+foreach entry [eco_violators $block -max_slew] {
+  lassign $entry inst pin_name limit
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set pin [sta::find_pin "[$inst getName]/$pin_name"]
+  set start [get_property $pin slew_max]
+  if {![regexp {^(INV|BUF)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> kind size fast flavor]} {
+    utl::warn FLW 973 [format "eco: %s/%s at %.1f ps of slew, driven by %s, which is not sized here" \
+      [$inst getName] $pin_name $start [[$driver getMaster] getName]]
+    continue
+  }
+  set sizes [expr {$kind eq "INV" ? {2 3 4 5 6 8 11 13} : {2 3 4 5 6f 8 10 12f 16f 24}}]
+  set master [[$driver getMaster] getName]
+  foreach larger $sizes {
+    if {[get_property $pin slew_max] <= $limit - 10.0} {
+      break
+    }
+    if {[scan $larger %d] <= $size} {
+      continue
+    }
+    set cell [[ord::get_db] findMaster ${kind}x${larger}${flavor}]
+    if {$cell ne "NULL"} {
+      $driver swapMaster $cell
+    }
+  }
+  utl::info FLW 974 [format "eco: %s/%s from %.1f to %.1f ps of slew, its driver %s from %s to %s" \
+    [$inst getName] $pin_name $start [get_property $pin slew_max] [$driver getName] $master [[$driver getMaster] getName]]
 }
 
 # hold misses that repair_timing leaves
