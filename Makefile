@@ -40,6 +40,12 @@ FLOW_SHARED_FLOORPLAN := flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_SHARED_PLACE := flow/scan_stitch.tcl flow/place_post.tcl
 FLOW_SHARED_CTS := flow/clock_pre.tcl flow/clock_post.tcl
 
+# the routed ECO's clock step of each partition (flow/eco_timing.tcl). It is
+# set here rather than in the block's settings, which key every stage from
+# the floorplan on.
+ECO_CLOCK_qcu_slice := flow/eco_clock_latest.tcl
+ECO_CLOCK_qcu_hub :=
+
 # $(1) block, $(2) short name, $(3) sources
 define block_rules
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
@@ -110,10 +116,10 @@ $(2)-eco:
 	rm -rf $$($(1)_DIR)/views
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/6_eco.sdc
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_eco run
+	  QCU_ECO_CLOCK_TCL=$(ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
-	  RUN_LOG_NAME_STEM=6_eco2 run
+	  QCU_ECO_CLOCK_TCL=$(ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco2 run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report do-gds
 
 $$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl

@@ -28,6 +28,3 @@ export QCU_SDC = constraints/qcu_slice.sdc
 
 # routing and finish
 export GDS_ALLOW_EMPTY = fake.*
-
-# routed ECO: the buffers on the latest clock paths are sized by the timer
-export QCU_ECO_CLOCK_TCL = flow/eco_clock_latest.tcl
