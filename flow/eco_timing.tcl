@@ -164,29 +164,6 @@ foreach net [$block getNets] {
   }
 }
 
-# repair
-# slew and capacitance, setup, slew and capacitance again and hold, by the
-# extracted parasitics. the routed slice (run pass3) had hold buffers on long
-# wires over the 320 ps slew limit, and a Vt swap for setup put an SLVT gate
-# over its capacitance limit. margins of 10 ps and 10% left 14 scan enable
-# pins over the slew limit and a port hold path 0.06 ps short at sign-off.
-# with the routed cells locked, legalizing the new ones left two overlaps.
-# hold repair put a delay cell on a scan enable branch (run pass3eco, 428 ps
-# at 14 pins), so slew is repaired once more after it and hold checked again.
-eco_try repair_design -slew_margin 20 -cap_margin 20
-# setup repair by sizing, Vt and pin swaps only: on a routed block its
-# rebuffering stopped round 2 of the top's run pass4ecod with RSZ-0074 (no
-# tree from the global routes of a net), a gate it cloned there stopped the
-# next repair_design the same way, and its buffer removal crashed (signal 11
-# in rsz::Resizer::stitchTrees); all three would also reroute the nets they
-# join
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning
-eco_try repair_design -slew_margin 20 -cap_margin 20
-eco_hold_repair
-eco_try repair_design -slew_margin 20 -cap_margin 20
-eco_hold_repair
-
 # the pins that report_check_types names over a limit, as instance and pin
 proc eco_violators {block check} {
   sta::redirect_string_begin
@@ -209,38 +186,16 @@ proc eco_violators {block check} {
   return $pins
 }
 
-# capacitance misses that repair_design leaves
-# AOI21 has no size above x1, and repair_design does not buffer a routed net
-# (run pass3ecob, _28793_ at 24.5 fF against 23.04). Loads more than 5 um from
-# such a driver move behind a buffer beside it.
-foreach entry [eco_violators $block -max_capacitance] {
-  lassign $entry driver pin_name
-  set inst_name [$driver getName]
-  set net [[$driver findITerm $pin_name] getNet]
-  lassign [$driver getLocation] x y
-  set far {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    if {[$iterm isInputSignal] && abs($load_x - $x) + abs($load_y - $y) > 5 * [$block getDbUnitsPerMicron]} {
-      lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  if {[llength $far] > 0} {
-    set unit [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $far \
-      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-      -buffer_name eco_cap -net_name eco_cap_net
-    utl::info FLW 933 "eco: [llength $far] loads of $inst_name/$pin_name behind a buffer"
-  }
-}
-
-# slew misses that repair_design leaves
+# slew misses
 # with the routed parasitics repair_design reads no estimate (EST-0027): in
 # both rounds of the top's run r6eco4 it found three slew misses and changed
 # nothing, and sign-off then read 336.3 ps against 320 at place6967/A, on a
-# configuration net that an INVx3 drives to every slice. The driver of each
-# net with a pin over the limit is sized up, while the timer with the routed
-# parasitics shows that pin within 10 ps of the limit or over it.
+# configuration net that an INVx3 drives to every slice. The ECO's own report
+# after the repairs named no pin over the limit there, while a session with
+# the routed parasitics alone read the same 336.3 ps, so this step comes
+# before the repairs. The driver of each net with a pin over the limit is
+# sized up, while the timer shows that pin within 10 ps of the limit or over
+# it.
 foreach entry [eco_violators $block -max_slew] {
   lassign $entry inst pin_name limit
   set net [[$inst findITerm $pin_name] getNet]
@@ -271,6 +226,54 @@ foreach entry [eco_violators $block -max_slew] {
   }
   utl::info FLW 974 [format "eco: %s/%s from %.1f to %.1f ps of slew, its driver %s from %s to %s" \
     [$inst getName] $pin_name $start [get_property $pin slew_max] [$driver getName] $master [[$driver getMaster] getName]]
+}
+
+# repair
+# slew and capacitance, setup, slew and capacitance again and hold, by the
+# extracted parasitics. the routed slice (run pass3) had hold buffers on long
+# wires over the 320 ps slew limit, and a Vt swap for setup put an SLVT gate
+# over its capacitance limit. margins of 10 ps and 10% left 14 scan enable
+# pins over the slew limit and a port hold path 0.06 ps short at sign-off.
+# with the routed cells locked, legalizing the new ones left two overlaps.
+# hold repair put a delay cell on a scan enable branch (run pass3eco, 428 ps
+# at 14 pins), so slew is repaired once more after it and hold checked again.
+eco_try repair_design -slew_margin 20 -cap_margin 20
+# setup repair by sizing, Vt and pin swaps only: on a routed block its
+# rebuffering stopped round 2 of the top's run pass4ecod with RSZ-0074 (no
+# tree from the global routes of a net), a gate it cloned there stopped the
+# next repair_design the same way, and its buffer removal crashed (signal 11
+# in rsz::Resizer::stitchTrees); all three would also reroute the nets they
+# join
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
+eco_try repair_design -slew_margin 20 -cap_margin 20
+eco_hold_repair
+eco_try repair_design -slew_margin 20 -cap_margin 20
+eco_hold_repair
+
+# capacitance misses that repair_design leaves
+# AOI21 has no size above x1, and repair_design does not buffer a routed net
+# (run pass3ecob, _28793_ at 24.5 fF against 23.04). Loads more than 5 um from
+# such a driver move behind a buffer beside it.
+foreach entry [eco_violators $block -max_capacitance] {
+  lassign $entry driver pin_name
+  set inst_name [$driver getName]
+  set net [[$driver findITerm $pin_name] getNet]
+  lassign [$driver getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {[$iterm isInputSignal] && abs($load_x - $x) + abs($load_y - $y) > 5 * [$block getDbUnitsPerMicron]} {
+      lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $far] > 0} {
+    set unit [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $far \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name eco_cap -net_name eco_cap_net
+    utl::info FLW 933 "eco: [llength $far] loads of $inst_name/$pin_name behind a buffer"
+  }
 }
 
 # hold misses that repair_timing leaves
