@@ -394,6 +394,78 @@ are empty where the run stopped before the stage that measures them.
      -
      - 4,902.7
      - :doc:`rebuild`
+   * - top r6ecoeco2
+     - ``bee6a54``
+     - top
+     - second routed ECO run from r6eco (flat lists of r6eco), 12 threads; not signed off
+     - flat +7.3
+     - 0
+     - flat +11.4 at FF
+     - 0
+     -
+     -
+     -
+     - :doc:`rebuild`
+   * - top r6eco3
+     - ``5f1c196``
+     - top
+     - one ECO round from r6ecoeco2 with the branch balance (repeaters, gate pads), 10 threads; not signed off
+     - flat +61.5
+     - 0
+     - flat +4.5 at FF
+     - 0
+     -
+     -
+     -
+     - :doc:`rebuild`
+   * - top r6eco4
+     - ``5f1c196``
+     - top
+     - routed ECO from r6eco3, two rounds (free root and leaf pads), 12 threads; SIGNOFF FAIL (one slew pin)
+     - +37.7 (sign-off); flat +20.0
+     - 0
+     - +10.2 (sign-off); flat +9.0 at FF
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 4,910.9
+     - :doc:`rebuild`
+   * - slice r6eco2
+     - ``712c72a``
+     - slice
+     - routed ECO from r6eco, two rounds, latest clock paths sized, 6 threads; SIGNOFF PASS
+     - +26.0 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 28,751 placed
+     - 4,190.8
+     - :doc:`rebuild`
+   * - hub r6eco2
+     - ``712c72a``
+     - hub
+     - routed ECO from r6eco, nothing to repair; SIGNOFF PASS
+     - +34.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 5,851 placed
+     - 994.6
+     - :doc:`rebuild`
+   * - top r6eco5
+     - ``2f3bbd1``
+     - top
+     - routed ECO from r6eco4 with the r6eco2 views, slew step, 10 threads; SIGNOFF PASS
+     - +36.5 (sign-off); flat +31.6
+     - 0
+     - +10.1 (sign-off); flat +9.1 at FF
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 4,910.9
+     - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

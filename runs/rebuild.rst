@@ -197,3 +197,229 @@ against 320 at SS (``place6967/A``). Setup +22.3 ps at SS, hold +11.1 ps at
 FF, clock slew 39.7 ps at TT, IR drop 2.07%, DRC and LVS clean, cell area
 4,902.7 um2. The top's second ECO run (r6ecoeco2, with the flat lists of
 r6eco) was started; its results are not in this record.
+
+The top's branches against the partitions' window
+-------------------------------------------------
+
+Flat timing of top r6ecoeco2 (``make flat-timing clock-insertion`` with the
+r6eco partitions) passed setup and hold in both modes (functional setup
++7.3 ps at SS, hold +11.4 ps at FF), but clock insertion through both levels
+ran from 432.8 to 605.9 ps at SS (173.0 ps of skew) and from 271.4 to
+417.5 ps at FF (146.1 ps). Its second ECO round had removed the last two
+level buffers ahead of the top's root, which moved all of the top's branches
+alike: the latest top registers (the rasterizer's) came from 655.9 to
+600.2 ps, and the earliest (the free registers) from 488.4 to 432.8 ps.
+
+A probe of the routed top (extracted parasitics, slow corner, each clock
+buffer's input arrival and slew and the arrivals of the registers that it
+drives) showed where the top's own 167 ps came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks, top r6ecoeco2 at SS
+     - earliest
+     - mean
+     - latest
+     - cause
+   * - free registers (root ``clktrunk_free``)
+     - 432.8 ps
+     - 482.1 ps
+     - 497.5 ps
+     - two upper nets of the tree builder (180 and 118 um of wire, 18 and 12
+       leaf buffers, 249.5 and 164.5 ps of slew at the leaves' inputs)
+   * - gated registers of the merge buffers, the output stage and the
+       reorder buffer
+     - 493.3 ps
+     - 504.1 to 540.1 ps a gate
+     - 548.6 ps
+     - gates balanced by the placement estimate at the tree step
+   * - the rasterizer's gated registers
+     - 472.8 ps
+     - 591.5 ps
+     - 600.2 ps
+     - one ``BUFx16f`` (a repair buffer) drives 144 um of wire to the three
+       gates' pads at the west edge, 261.3 ps of slew there, and each pad
+       then took 65 ps
+   * - partitions
+     - 509.2 ps
+     - 546 to 551 ps a slice, 551.7 ps the hub
+     - 605.9 ps
+     -
+
+The slices alone span 96.7 ps at SS (83.3 ps at FF), so the top's registers
+can only meet the 100 ps if they lie inside the slices' window. The top's
+ECO (``flow/qcu_top/eco_clock.tcl``) now balances each of the top's
+branches, a clock gate or the free root, against the middle of the
+partitions' window at SS (557.5 ps), by the flat clock arrivals of the run
+before: a branch gets ``BUFx4`` pads ahead of its root (30 ps each at SS),
+or loses pads there, until its mean lies within half a pad of the target,
+and a leaf of the free registers still a pad short gets pads of its own. A
+slow net whose driver is already ``BUFx16f`` gets a repeater halfway to its
+loads more than 40 um away, one on each side of the driver; a branch behind
+such a net waits for the next flat run.
+
+Two ECO runs from r6ecoeco2 took these steps, each after flat timing and
+clock insertion of the run before:
+
+- **r6eco3** (one ECO round and the final report, 10 threads): repeaters on
+  the rasterizer's pad net and on the two upper nets of the free tree (five
+  ``BUFx16f``), and 1 or 2 pads ahead of 18 gates. The free root and the
+  gates behind the repeated nets waited. The rasterizer's gated registers
+  came from a mean of 591.5 to 544.1 ps, the merge buffers' from 518.7 to
+  544.3 ps; the free registers, still unpadded, spread from 413.2 to
+  498.0 ps. Flat timing passed (functional setup +61.5 ps, hold +4.5 ps at
+  FF).
+- **r6eco4** (``make top-eco``, two rounds, 12 threads): three pads ahead of
+  the free root, two ahead of each of the two earliest free leaves, one
+  ahead of each of the four gates of merge buffer 0, which had waited behind
+  the rasterizer's repeated net, and one ahead of two gates of the output
+  stage, which had no pad in r6eco3 and yet came 22 ps earlier there (the
+  ECO routes a changed cell's nets again, so a pad ahead of one gate
+  reroutes the net that feeds its neighbours too).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks at SS, flat, top r6eco4
+     - earliest
+     - mean
+     - latest
+   * - top, all but the rasterizer
+     - 515.8 ps (merge buffer 2's credit register)
+     - 546.1 to 561.0 ps by unit
+     - 592.0 ps (clock pin of reorder buffer bank 4)
+   * - top, the rasterizer's gated registers
+     - 545.4 ps
+     - 548.6 ps
+     - 550.2 ps
+   * - hub
+     - 535.7 ps
+     - 552.5 ps
+     - 578.2 ps
+   * - slices 0 to 3
+     - 509.2 to 514.0 ps
+     - 546.0 to 550.7 ps
+     - 601.1 to 605.9 ps
+
+Through both levels the skew is now 96.7 ps at SS and 83.3 ps at FF, both
+within 100 ps: every sink of the top lies inside the slices' own window.
+Insertion still reaches 605.9 ps at SS, at the slices' latest registers
+(the write-back lane maps behind the map gates), 5.9 ps over 600. Flat
+timing of r6eco4: functional setup +20.0 ps at SS, hold +9.0 ps at FF,
+shift setup and hold met.
+
+The slice's latest clock paths
+------------------------------
+
+Three probes of the routed slice of r6 and r6eco looked for a balance that
+routing would keep:
+
+- **Global-route parasitics.** The tree of r6 (``4_cts.odb``) was routed
+  globally in a scratch session and timed with ``estimate_parasitics
+  -global_routing``. Against the routed and extracted slice, the branch means
+  were off by -43 to +2 ps (the capture gates within 2 ps, the window,
+  queue and compaction gates and the free registers 27 to 43 ps late), no
+  better than the M5 estimate. A balance at global route would not hold
+  either.
+- **The stock tree builder** on the whole clock net (no trunk, no
+  ``-clk_nets``, memories hung on the register tree as before), with and
+  without ``-balance_levels`` (the two gave the same database): by the M5
+  estimate after the tree, 290.7 to 342.4 ps, about 30 ps later than the
+  project's tree and not narrower. It was not routed.
+- **Why routed moves did not add up in r6t.** A ``BUFx4`` put ahead of the
+  word gate in a session with the slice's SPEF, read again after the edit,
+  moved that gate's registers by +18.1 ps and no other branch. The ECO,
+  however, routes every net of a changed cell again, and the net ahead of a
+  gate is the trunk net that feeds all twelve gates; rerouted, it moves
+  every branch. The ECO's later changes therefore keep off the trunk nets.
+
+The slice's latest registers are the write-back lane maps behind the two map
+gates (up to 337.1 ps inside the slice). In a session with the routed
+parasitics, sizing up buffers of the map gates' own trees moved them
+earlier without touching any other branch (a larger master keeps its nets,
+so the timer reads the same wires), while a larger map gate (``ICGx2``)
+gave 4.6 ps and is left out, since its input is the trunk net. The slice's
+ECO (``flow/eco_clock_latest.tcl``) now tries each buffer on the path to
+the latest sink one size up, keeps the best while the earliest sink holds,
+and goes on to the next latest path.
+
+Slice run **r6eco2** (``make slice-eco`` from r6eco, 6 threads): round 1
+took four buffers of the map trees from ``BUFx12`` to ``BUFx16f``
+(estimate 337.1 to 324.5 ps; routed and extracted 245.4 to 312.7 ps), round
+2 one more (estimate 312.7 to 311.0 ps) and two hold cells. The hub was run
+through the same target as r6eco2 and found nothing to repair. A first
+attempt at the slice's views started to lay the slice out again from the
+floorplan, because the ECO's setting had been put in the block's settings,
+which key every stage; it was stopped at the tree step, the routed results
+were untouched, the stage files were restored from r6eco, and the setting
+moved to the ECO recipe (``32c3555``).
+
+Flat timing and clock insertion of top r6eco4 with slice and hub r6eco2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - FF
+   * - clock insertion through both levels (``clk``, both modes)
+     - 509.1 to 592.0 ps, skew 83.0 ps: PASS
+     - 320.4 to 381.2 ps, skew 60.8 ps: PASS
+   * - slices 0 to 3
+     - 509.1 to 579.8 ps
+     - 320.4 to 381.2 ps
+   * - top's own sinks
+     - 515.8 to 592.0 ps
+     - 320.7 to 378.1 ps
+   * - flat timing, functional mode
+     - setup +19.9 ps, hold +33.5 ps
+     - hold +9.1 ps
+   * - flat timing, shift mode
+     - setup +381.1 ps, hold +33.5 ps
+     - hold +9.1 ps
+
+The top's sign-off of r6eco4 (with the views of r6eco) was SIGNOFF FAIL on
+one check, electrical: ``place6967/A`` at 336.3 ps of slew against 320 at
+SS, in both modes. Clock port skew, setup, hold, DRC, LVS and IR drop passed.
+The pin sits on a configuration net that an ``INVx3`` drives to every slice;
+the ECO's ``repair_design`` had reported three slew misses in both rounds
+and changed nothing, since with routed parasitics it reads no estimate
+(EST-0027). The ECO now sizes up such a driver by the timer (a scratch
+session on r6eco4: ``INVx3`` to ``INVx5``, 305.8 ps).
+
+The signed-off set of the rebuild
+---------------------------------
+
+Top run **r6eco5** (``make top-eco`` from r6eco4 with ``PARTITION_RUN=r6eco2``
+and no clock arrivals, 10 threads) took the driver of ``place6967/A``'s net
+from ``INVx3`` to ``INVx5`` in its first round (336.3 to 305.8 ps of slew
+by the ECO's timer) and found nothing to repair in its second. A first
+attempt at the same run had the slew step after the repairs, found nothing,
+and was stopped; the step was moved ahead of them (``2f3bbd1``).
+
+The top's sign-off of r6eco5 (``signoff run --record`` with the views and
+GDS of slice and hub r6eco2) is **SIGNOFF PASS**: 29 checks passed, with
+setup +36.5 ps at SS and hold +10.1 ps at FF, clock port skew 30.1 ps,
+electrical limits met, 0 DRC violations, LVS passed, IR drop 2.07% on the
+worse rail and 4,910.9 um2 of cell area. With slice and hub r6eco2 (both
+``SIGNOFF PASS``, recorded) this is the signed-off set of the rebuild, in
+``runs/signoff.csv``.
+
+Flat timing and clock insertion of top r6eco5 with slice and hub r6eco2
+(``make flat-timing clock-insertion RUN=r6eco2``): functional setup
++31.6 ps at SS, hold +33.5 ps at SS and +9.1 ps at FF, shift setup +381.1 ps with the same hold figures; clock
+insertion 509.1 to 592.1 ps with 83.0 ps of skew at SS and 320.4 to
+381.2 ps with 60.8 ps at FF, in both modes. The latest sink is the clock
+pin of reorder buffer bank 4 (592.1 ps), the slices' latest registers are
+at 579.8 ps. The project's checks on the same set: SLVT share 0.11%
+(slice), 0.62% (hub) and 1.16% (top); four channels between partitions,
+none over 12 um (11.664 um); the routed floorplan and scan targets of
+slice and hub r6eco2 met (8 chains of 637 and of 194 to 195 flops); the
+scan shift through the top's nine chains passed (7,552 flops).
+
+The partitions' sign-offs of r6eco2 ran twice: the first pair was ended with
+the process group of the top's ECO run that had started them, when that run
+was stopped; the second pair ran to the end (slice: setup +26.0 ps, hold
++9.5 ps, clock latency 261.1 ps and skew 61.3 ps, IR drop 0.38%; hub as in
+r6eco).
