@@ -9,14 +9,16 @@ partition (`qcu_slice`), with 30 SRAM macros.
 
 ![routed top level](runs/qcu_top_small.png)
 
-Every level is **signed off** (`SIGNOFF PASS`) on the frozen RTL: the slice
-and the hub in runs pass3ecoc, the top in run pass4ecod, with nothing on the
-pending list. Their databases were lost with the machine that held them; the
-partitions were built again and signed off (runs r6eco); the rebuilt top
-(run r6eco) is `SIGNOFF FAIL` on clock port skew and one slew pin
-([Rebuild](runs/rebuild.rst)). Flat timing across the levels passes setup and hold in both
-modes. Clock insertion through both levels meets 600 ps, but its skew misses
-100 ps at SS (117.7 ps) and at FF (100.2 ps); see Open below.
+Every level is **signed off** (`SIGNOFF PASS`) on the frozen RTL, with
+nothing on the pending list: the slice and the hub in runs r6eco2 and the
+top in run r6eco5, all rebuilt from the committed files after the machine
+that held the earlier signed-off set (slice and hub pass3ecoc, top
+pass4ecod) was replaced ([Rebuild](runs/rebuild.rst)). Flat timing across
+the levels passes setup and hold in both modes, and clock insertion through
+both levels meets its targets: 509.1 to 592.1 ps with 83.0 ps of skew at SS,
+320.4 to 381.2 ps with 60.8 ps at FF. The runs of record were reached stage
+by stage; `make signoff` has not run end to end with the final scripts (see
+Building and Open).
 
 ## RTL freeze
 
@@ -32,37 +34,39 @@ the first full pass before the freeze (slice 162.00 x 69.66 um, hub
 
 ## Targets and results
 
-Figures are from the runs of record: slice pass3ecoc, hub pass3ecoc and top
-pass4ecod, each signed off with `signoff run --record` (`runs/signoff.csv`),
-and the project's own checks on them.
+Figures are from the runs of record: slice r6eco2, hub r6eco2 and top
+r6eco5, each signed off with `signoff run --record` (`runs/signoff.csv`),
+and the project's own checks on them ([Rebuild](runs/rebuild.rst)). The
+signed-off set before them (slice and hub pass3ecoc, top pass4ecod) is in
+`runs/closure.rst`; its databases were lost with the machine that held them.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS with extracted parasitics | no negative slack | slice +12.6 ps, hub +34.2 ps, top +39.8 ps (`signoff`); flat across the levels +36.0 ps in functional mode, +390.0 ps in shift mode | slice pass3ecoc, hub pass3ecoc, top pass4ecod | `a1b121d`, top `e10e188` |
-| hold at FF with extracted parasitics | no negative slack | slice +9.2 ps, hub +9.0 ps, top +10.6 ps (`signoff`); flat +3.1 ps at FF, +13.6 ps at SS | as above, `make flat-timing` | `a1b121d`, top `e10e188` |
+| core clock, setup at SS with extracted parasitics | no negative slack | slice +26.0 ps, hub +34.2 ps, top +36.5 ps (`signoff`); flat across the levels +31.6 ps in functional mode, +381.1 ps in shift mode | slice r6eco2, hub r6eco2, top r6eco5 | `712c72a`, top `2f3bbd1` |
+| hold at FF with extracted parasitics | no negative slack | slice +9.5 ps, hub +9.0 ps, top +10.1 ps (`signoff`); flat +9.1 ps at FF, +33.5 ps at SS | as above, `make flat-timing` | `712c72a`, top `2f3bbd1` |
 | quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` | `109ecb6` |
 | quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | top bench `test=workload` | `109ecb6` |
 | write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs | `1869add` |
-| slice cells | about 22,000 | 22,283 after synthesis, window depth 8 | slice pass3 | `1869add` |
-| hub cells | about 18,000 | 4,109 after synthesis | hub pass3 | `fdd63c8` |
+| slice cells | about 22,000 | 22,296 after synthesis, window depth 8 | slice r6 | `2d53a56` |
+| hub cells | about 18,000 | 4,109 after synthesis | hub r6 | `2d53a56` |
 | top outline | 1.6:1 | 344.00 x 214.94 um, 1.600:1 | top pass4 | `a8045a9` |
-| utilization, routed | 54% slice, 56% hub | 52.2% and 53.3% (cells, taps and macros over the core) | `signoff` placement figures | `a1b121d` |
-| channels between partitions | at most 12 um | 11.664 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels` on the routed top | `9624316` |
-| SLVT share | at most 28% of cells | slice 0.18%, hub 0.62%, top 0.87% | `make check-vt` on the routed netlists | `e10e188` |
-| insertion delay, skew through both levels | at most 600 ps and 100 ps | 480.6 to 598.4 ps and **117.7 ps** at SS, 299.6 to 399.8 ps and **100.2 ps** at FF | `make clock-insertion`, top pass4ecod | `e10e188` |
-| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 252.2 ps and 83.4 ps, hub 158.9 ps and 38.5 ps | `signoff` clocks figures | `a1b121d` |
-| static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 1.99% on VDD and 2.07% on VSS (each slice at its own 44.7 mW) | `signoff` ir | `a1b121d`, top `e10e188` |
+| utilization, routed | 54% slice, 56% hub | 52.2% and 53.3% (cells, taps and macros over the core) | `signoff` placement figures, slice and hub r6eco2 | `712c72a` |
+| channels between partitions | at most 12 um | 11.664 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels` on top r6eco5 | `2f3bbd1` |
+| SLVT share | at most 28% of cells | slice 0.11%, hub 0.62%, top 1.16% | `make check-vt` on the routed netlists of r6eco2 and r6eco5 | `2f3bbd1` |
+| insertion delay, skew through both levels | at most 600 ps and 100 ps | 509.1 to 592.1 ps and 83.0 ps at SS, 320.4 to 381.2 ps and 60.8 ps at FF, in both modes | `make clock-insertion`, top r6eco5 with slice and hub r6eco2 | `2f3bbd1` |
+| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 261.1 ps and **61.3 ps**, hub 158.9 ps and 38.5 ps | `signoff` clocks figures, r6eco2 | `712c72a` |
+| static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 2.07% on the worse rail (each slice at its own 44.7 mW) | `signoff` ir | `712c72a`, top `2f3bbd1` |
 | mutants | 26 of 30, 14 of 20 in control | slice 30/17, hub 29/17, top 26/19 | `signoff` mutants, in CI | `a1b121d` |
 | coverage | 90% of lines and branches | slice 100%/99.2%, hub 100%/100%, top 98.7%/97.8% | `signoff` coverage, in CI | `a1b121d` |
-| DRC, LVS | clean | 0 DRC violations and LVS passed at every level | `signoff` drc, lvs | `a1b121d`, top `e10e188` |
+| DRC, LVS | clean | 0 DRC violations and LVS passed at every level (slice and hub r6eco2, top r6eco5) | `signoff` drc, lvs | `712c72a`, top `2f3bbd1` |
 
 ## Layout
 
 | level | outline | macros | pictures |
 |---|---|---|---|
-| `qcu_slice` | 162.00 x 69.66 um | six `fakeregfile_64x64` | [placed](runs/qcu_slice_place.png) (first outline), [routed](runs/qcu_slice_route.png) (pass3ecoc) |
-| `qcu_hub` | 62.21 x 55.62 um | one `fakeram_256x64` | [placed](runs/qcu_hub_place.png) (first outline), [routed](runs/qcu_hub_route.png) (pass3, the same layout as pass3ecoc) |
-| `qcu_top` | 344.00 x 214.94 um | five `fakeregfile_128x64`, four slices, the hub | [placed](runs/qcu_top_place.png) (first outline), [routed](runs/qcu_top_route.png) (pass4ecod) |
+| `qcu_slice` | 162.00 x 69.66 um | six `fakeregfile_64x64` | [placed](runs/qcu_slice_place.png) (first outline), [routed](runs/qcu_slice_route.png) (r6eco2) |
+| `qcu_hub` | 62.21 x 55.62 um | one `fakeram_256x64` | [placed](runs/qcu_hub_place.png) (first outline), [routed](runs/qcu_hub_route.png) (r6eco2) |
+| `qcu_top` | 344.00 x 214.94 um | five `fakeregfile_128x64`, four slices, the hub | [placed](runs/qcu_top_place.png) (first outline), [routed](runs/qcu_top_route.png) (r6eco5) |
 
 ## Building
 
@@ -76,9 +80,9 @@ sign-off and is required.
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | `scripts/ci.sh`: lock, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
-| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions, their routed ECO runs `NAMEeco`, the top in `build/top/NAME`, and two routed ECO runs of the top, `NAMEeco` and `NAMEecoeco2`, each after flat timing and clock insertion of the run before), `signoff run --record` at every level, then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains; each step passes or fails on its own |
+| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions, their routed ECO runs `NAMEeco`, the top in `build/top/NAME`, and three routed ECO runs of the top, `NAMEeco`, `NAMEecoeco2` and `NAMEecoeco2eco3`, each after flat timing and clock insertion of the run before; the first two balance the top's clock branches against the partitions', the third takes the flat hold list), `signoff run --record` at every level, then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains; each step passes or fails on its own |
 | `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
-| `make slice-finish`, `slice-views`, `slice-eco ECO_FROM=RUN` | routing to GDS, the timing views (one session a corner), and the routed ECO stage of a partition (`hub-` likewise) |
+| `make slice-finish`, `slice-views`, `slice-eco ECO_FROM=RUN` | routing to GDS, the timing views (one session a corner), and the routed ECO stage of a partition (`hub-` likewise); the slice's ECO also sizes up the buffers on its latest clock paths (`flow/eco_clock_latest.tcl`) |
 | `make top-finish PARTITION_RUN=RUN TOP_BUILD=DIR` | the top to GDS against the views of the partitions' run `RUN`; without `PARTITION_RUN` the top uses stand-in views drawn from the partitions' outlines |
 | `make top-eco TOP_ECO_FROM=DIR TOP_BUILD=DIR PARTITION_RUN=RUN` | the routed ECO stage on a copy of a routed top, with the top's clock steps; `QCU_ECO_HOLD_ENDPOINTS` names the hold endpoint files of both modes that `make flat-timing` writes, and `QCU_ECO_CLOCK_ARRIVALS` the clock arrival file of `make clock-insertion` |
 | `make flat-timing`, `clock-insertion` | flat timing of all levels in OpenSTA, and insertion and skew to every flop and macro clock pin through both levels, in both modes at SS and FF |
@@ -105,11 +109,15 @@ The build folder of the runs of record was later lost with the machine that
 held it, and every level was built again ([Rebuild](runs/rebuild.rst)).
 `make signoff RUN=r6 NUM_CORES=10` from a clean clone of `2d53a56` took both
 partitions to GDS and their views (steps `slice_layout` and `hub_layout`
-passed) and was then stopped; the partitions' ECO runs r6eco, the top's run
-r6 and its ECO runs followed by hand with the same make targets, the top's
-layout with the views of r6 rather than r6eco. Both partitions' r6eco runs
-are `SIGNOFF PASS` (slice setup +25.2 ps, hold +9.6 ps; the hub with the same
-sign-off figures as pass3ecoc).
+passed) and was then stopped; everything after it ran by hand with the same
+make targets, and the runs of record came out of that chain: partition ECO
+runs r6eco and then r6eco2 (from r6eco, with the slice's clock step), top r6
+(laid out with the views of r6), and five top ECO runs, r6eco and r6ecoeco2
+with an earlier clock step that removed level buffers, r6eco3 and r6eco4
+with the branch balance, and r6eco5 with the slew step and the views of
+r6eco2. `make signoff` has not run end to end with this flow: it would take
+the top from r6 through three ECO runs with the final scripts, which is not
+the chain by which r6eco5 was reached.
 
 ## Documents
 
@@ -121,36 +129,40 @@ sign-off figures in `runs/signoff.csv`.
 
 The record of this pass is [Closing the open checks](runs/closure.rst).
 
-- **Clock skew through both levels** (`make clock-insertion`, top
-  pass4ecod): 117.7 ps at SS and 100.2 ps at FF against 100 ps; insertion
-  meets 600 ps (598.4 ps at SS). The partitions' registers span 498.8 to
-  593.9 ps at SS and the top's own 480.6 to 598.4 ps: the top's free tree has
-  a slow upper level (leaf inputs up to 242 ps of slew at SS) and its level
-  balance overshoots (`runs/closure.rst`, Top clock at the routed ECO). The
-  partitions alone spread over 95 ps: a routed slice's registers span 92.4 ps
-  at SS (run r6), because the tree step balances its branches by an estimate
-  that routing misses by up to 30 ps a branch. Two balances of the slice's
-  tree, at the tree step and at the routed ECO, were tried and taken out
-  again ([Rebuild](runs/rebuild.rst)); a balance of the routed tree needs the
-  timer in the loop. In the rebuilt top (run r6eco) insertion also misses
-  600 ps again (655.9 ps at SS, the west port registers behind the slow upper
-  net), with 167.5 ps of skew; the same registers fail sign-off's port skew
-  there (75.8 ps from the mean against 50 ps), which pass4ecod passed. A
-  repeater on that upper net is the next step; it was not written.
-- The slice's own clock skew is 83 ps against the plan's 50 ps partition
-  share (86.2 ps in the rebuilt run r6eco; sign-off's partition limits pass).
+- **Clock insertion margin.** Through both levels the latest sink is at
+  592.1 ps at SS (top r6eco5 with the r6eco2 partitions), 7.9 ps under
+  600 ps; it is the clock pin of reorder buffer bank 4 on the top, and the
+  slices' latest registers are at 579.8 ps. Skew is 83.0 ps at SS and
+  60.8 ps at FF ([Rebuild](runs/rebuild.rst)).
+- The slice's own clock skew is 61.3 ps (run r6eco2) against the plan's
+  50 ps partition share; sign-off's partition limits pass. The tree step
+  still balances its branches by a placement estimate that routing misses
+  by up to 43 ps a branch, and global-route parasitics missed by as much;
+  the slice's ECO then sizes up the latest paths by the routed timer, which
+  cannot make early branches later.
+- The top's branch balance moves branches in pads of about 30 ps at SS by
+  the flat arrivals of the run before, so it takes two ECO runs, and a run
+  that moves the clock leaves the flat hold list to the next one. Each pad
+  ahead of a gate reroutes the net that feeds its neighbours: two gates of
+  the output stage that had no pad of their own came 22 ps earlier in
+  r6eco3.
 - The level balance takes each partition's insertion from its views
   (272.4 ps for the slice), 47 ps above what flat timing shows inside a slice;
   the cause was not found. The top's ECO corrects for it from the flat clock
   arrivals.
-- The runs of record did not all run the final ECO script: the slice's first
-  two ECO rounds and the top's earlier runs ran earlier versions, and the
-  second round of top run pass4ecod ran by hand with the hold lists of flat
-  timing after its first round (`runs/closure.rst`). `make signoff` ran from
-  a clean checkout up to the top's ECO only (see Building).
-- The ECO's `repair_design` stopped on RSZ-0074 three times in the second
-  round of pass4ecod and was logged as a warning each time; sign-off found no
-  slew or capacitance miss afterwards.
+- The runs of record did not all run the final ECO script: the slice's
+  r6eco2 ran before the ECO's slew step was added (it had no slew miss), and
+  the top reached r6eco5 through r6eco and r6ecoeco2, whose clock step
+  removed level buffers and has since been replaced. `make signoff` has not
+  run end to end with the final scripts (see Building).
+- The ECO's `repair_design` stops on RSZ-0074 (net `net6815`, whose global
+  route reaches one of its 37 pins) in every round of the top's ECO runs,
+  and is logged as a warning. After it the ECO's own slew report named no
+  miss on r6eco4, while a session with the routed parasitics alone read
+  336.3 ps; the slew step therefore runs before the repairs, and sign-off
+  is the judge of what the repairs leave.
+- The same frozen RTL synthesizes to 22,296 slice cells since the rebuild,
+  against 22,283 in pass3; the cause was not looked into.
 - Flat timing cuts the functional-mode paths from `scan_in` into the scan
   flops' `SI` pins after proving `SE` at 0 there; the two scan inputs that
   missed setup by 9.8 and 0.9 ps in functional mode are timed in shift mode
