@@ -94,8 +94,13 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # one session a corner, since a view written with both corners loaded takes
-# the slow clock-to-output into the fast one
-$$($(1)_DIR)/views/$(1).lef: $$($(1)_RESULTS)/6_final.odb flow/write_views.tcl
+# the slow clock-to-output into the fast one. the views are keyed by the
+# routed block's content, as the stages are.
+$$($(1)_DIR)/views.key: $$($(1)_RESULTS)/6_final.odb FORCE
+	@$$(call key,$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final.spef \
+	  flow/write_views.tcl $$($(1)_SETTINGS),)
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.key
 	$(call orfs,$(1)) CORNERS=fast RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_fast \
 	  QCU_VIEWS=$$($(1)_DIR)/views run
 	$(call orfs,$(1)) CORNERS=slow RUN_SCRIPT=flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow \
@@ -109,11 +114,21 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_RESULTS)/6_final.odb flow/write_views.tcl
 # second round reads the parasitics of the first one's routing: the slice's
 # first round (run pass3ecob) left port hold paths 8 ps short that its own
 # estimate had passed.
-$(2)-eco:
-	test -n "$(ECO_FROM)" && test "$(ECO_FROM)" != "$(RUN)" && test -f $(BUILD)/$(1)/$(ECO_FROM)/results/6_final.odb
+# its key, beside the run's folder that the recipe replaces, holds the
+# content of the routed database that it starts from and of its scripts, so
+# that a repeated call with the same inputs keeps the ECO's result.
+$(1)_ECO_KEY := $(BUILD)/$(1)/$(RUN).eco.key
+$(1)_ECO_FROM_DB := $(BUILD)/$(1)/$(ECO_FROM)/results/6_final.odb
+
+$$($(1)_ECO_KEY): FORCE
+	@test -n "$(ECO_FROM)" && test "$(ECO_FROM)" != "$(RUN)" && test -f $$($(1)_ECO_FROM_DB) \
+	  || { echo "$(2)-eco: ECO_FROM must name another routed run of $(1)"; exit 1; }
+	@$$(call key,$$($(1)_ECO_FROM_DB) flow/eco_timing.tcl $(ECO_CLOCK_$(1)) $$($(1)_SDC) $$($(1)_SETTINGS),$(LAYOUT_DONT_USE))
+
+$(BUILD)/$(1)/$(RUN).eco.done: $$($(1)_ECO_KEY)
 	rm -rf $$($(1)_DIR)
 	cp -a $(BUILD)/$(1)/$(ECO_FROM) $$($(1)_DIR)
-	rm -rf $$($(1)_DIR)/views
+	rm -rf $$($(1)_DIR)/views $$($(1)_DIR)/views.key
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/6_eco.sdc
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
 	  QCU_ECO_CLOCK_TCL=$(ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco run
@@ -121,6 +136,9 @@ $(2)-eco:
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
 	  QCU_ECO_CLOCK_TCL=$(ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco2 run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report do-gds
+	touch $$@
+
+$(2)-eco: $(BUILD)/$(1)/$(RUN).eco.done
 
 $$($(1)_DIR)/$(1)_place.png: $$($(1)_RESULTS)/3_place.odb flow/save_image.tcl
 	$(call orfs,$(1)) RUN_SCRIPT=flow/save_image.tcl RUN_LOG_NAME_STEM=3_image \

@@ -419,7 +419,15 @@ database is kept after every step. Each stage has a key file that holds the
 hash of its inputs (sources, settings, scripts and the previous stage's key or
 netlist), and it is rewritten only when that hash changes, so a stage is
 redone when the content of its inputs changes and never for a new date alone.
-``NUM_CORES`` (default 8) sets the thread count.
+The timing views, the routed ECO runs of the partitions and of the top, and
+the top's stages are keyed in the same way; an ECO run's key lies beside its
+folder (``RUN.eco.key``), since the run starts as a copy of the run that it
+repairs, and holds the content of that run's routed database, the ECO
+scripts and, at the top, the partitions' views and the flat lists that it is
+given. A ``make signoff`` that ends early can therefore be called again with
+the same commit and build folder, and it goes on from the first step whose
+inputs changed or that never ended. ``NUM_CORES`` (default 8) sets the thread
+count.
 
 Floorplan check
 ---------------

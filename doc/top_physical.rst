@@ -334,8 +334,8 @@ the tree step did not:
   latest register is later than every partition register and would lie
   nearer the latest one without it. A round that moves the clock in this way
   leaves the flat hold endpoints to the next flat run, since their slacks
-  predate the move, and ``make signoff`` runs the top's ECO twice, with flat
-  timing before each.
+  predate the move, and ``make signoff`` runs the top's ECO three times, with
+  flat timing before each.
 
 The level balance script itself is left as it built the runs of record; a
 new top run should start the ``BUFx4`` step at its measured 39 ps and take

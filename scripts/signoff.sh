@@ -31,29 +31,45 @@ step() {
   record "$name" $?
 }
 
-# two steps side by side
-pair() {
-  local first=$1
-  local second=$2
-  eval "$3" > "$log/$first.log" 2>&1 &
-  local first_pid=$!
-  eval "$4" > "$log/$second.log" 2>&1 &
-  local second_pid=$!
-  wait $first_pid
-  record "$first" $?
-  wait $second_pid
-  record "$second" $?
+# steps in the background, each recorded when it is waited for
+declare -A pids
+start() {
+  local name=$1
+  shift
+  eval "$*" > "$log/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+finish() {
+  local name
+  for name in "$@"; do
+    wait "${pids[$name]}"
+    record "$name" $?
+  done
 }
 
+# Every stage is keyed by the content of its inputs (see the Makefile), so a
+# repeated call with the same commit and build folder goes on from the first
+# step whose inputs changed or that never ended.
+
 # layout of every level
-# the partitions build side by side, and the top then reads their views
-# each partition's routed run is followed by its ECO run, whose views the top reads
+# the partitions build side by side. each partition's routed run is followed
+# by its ECO run; the top is laid out meanwhile on the routed partitions'
+# views, and its ECO runs take the views of the partitions' ECO runs.
 eco=${run}eco
-pair slice_layout hub_layout "make RUN=$run NUM_CORES=$cores slice-views" \
-  "make RUN=$run NUM_CORES=$((cores / 2)) hub-views"
-pair slice_eco hub_eco "make RUN=$eco ECO_FROM=$run NUM_CORES=$cores slice-eco slice-views" \
-  "make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 2)) hub-eco hub-views"
-step top_layout make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$eco top-finish
+start slice_layout make RUN=$run NUM_CORES=$cores slice-views
+start hub_layout make RUN=$run NUM_CORES=$((cores / 2)) hub-views
+finish slice_layout hub_layout
+start slice_eco make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 2)) slice-eco slice-views
+start hub_eco make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 4 > 0 ? cores / 4 : 1)) hub-eco hub-views
+start top_layout make RUN=$run TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$run top-finish
+finish slice_eco hub_eco top_layout
+
+# the partitions' sign-off runs beside the top's ECO runs
+# the top's levels check reads the partitions' runs in build/signoff
+part_jobs=$((cores / 4 > 0 ? cores / 4 : 1))
+start signoff_slice signoff run signoff/qcu_slice.toml -j $part_jobs -D run=$eco --record
+start signoff_hub signoff run signoff/qcu_hub.toml -j $part_jobs -D run=$eco --record
+
 # flat timing of the routed top names the hold endpoints that the partitions'
 # views hide, and the clock arrivals through both levels by which the top's
 # ECO balances its branches against the partitions' window. Both fail on
@@ -74,13 +90,11 @@ for round in eco eco2 eco3; do
   top_build=${top_build}$round
 done
 top_results=$top_build/orfs/results/asap7/qcu_top/base
+finish signoff_slice signoff_hub
 
-# the sign-off command at each level
-# the top's levels check reads the partitions' runs in build/signoff
+# the sign-off command on the top, and beside it the project's own checks
 views=$top_build/views
-pair signoff_slice signoff_hub "signoff run signoff/qcu_slice.toml -j $cores -D run=$eco --record" \
-  "signoff run signoff/qcu_hub.toml -j $((cores / 2)) -D run=$eco --record"
-step signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
+start signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
   -D results=$top_results \
   -D slice_lef=$views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
   -D slice_slow_lib=$views/qcu_slice_slow.lib -D slice_fast_lib=$views/qcu_slice_fast.lib \
@@ -99,6 +113,8 @@ step slice_routed make RUN=$eco slice-check-routed
 step hub_routed make RUN=$eco hub-check-routed
 step four_state make sim-four-state
 step scan_top make TOP_BUILD=$top_build sim-scan-top
+
+finish signoff_top
 
 echo "signoff: ${missed[*]:-nothing} failed"
 echo "$passed passed, $failed failed"

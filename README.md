@@ -80,7 +80,7 @@ sign-off and is required.
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | `scripts/ci.sh`: lock, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
-| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions, their routed ECO runs `NAMEeco`, the top in `build/top/NAME`, and three routed ECO runs of the top, `NAMEeco`, `NAMEecoeco2` and `NAMEecoeco2eco3`, each after flat timing and clock insertion of the run before; the first two balance the top's clock branches against the partitions', the third takes the flat hold list), `signoff run --record` at every level, then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains; each step passes or fails on its own |
+| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions; then side by side their routed ECO runs `NAMEeco` and the top in `build/top/NAME` on the views of the partitions' routed run; then three routed ECO runs of the top on the views of the partitions' ECO runs, `NAMEeco`, `NAMEecoeco2` and `NAMEecoeco2eco3`, each after flat timing and clock insertion of the run before; the first two balance the top's clock branches against the partitions', the third takes the flat hold list), `signoff run --record` at every level (the partitions' beside the top's ECO runs), then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains beside the top's sign-off; each step passes or fails on its own. Every stage and ECO run is keyed by the content of its inputs, so a call that ended early, repeated with the same commit and build folder, goes on from the first step whose inputs changed or that never ended |
 | `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
 | `make slice-finish`, `slice-views`, `slice-eco ECO_FROM=RUN` | routing to GDS, the timing views (one session a corner), and the routed ECO stage of a partition (`hub-` likewise); the slice's ECO also sizes up the buffers on its latest clock paths (`flow/eco_clock_latest.tcl`) |
 | `make top-finish PARTITION_RUN=RUN TOP_BUILD=DIR` | the top to GDS against the views of the partitions' run `RUN`; without `PARTITION_RUN` the top uses stand-in views drawn from the partitions' outlines |
