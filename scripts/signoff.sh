@@ -61,7 +61,9 @@ start hub_layout make RUN=$run NUM_CORES=$((cores / 2)) hub-views
 finish slice_layout hub_layout
 start slice_eco make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 2)) slice-eco slice-views
 start hub_eco make RUN=$eco ECO_FROM=$run NUM_CORES=$((cores / 4 > 0 ? cores / 4 : 1)) hub-eco hub-views
-start top_layout make RUN=$run TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$run top-finish
+# RUN names the ECO runs here, so that the top's call reads the routed runs'
+# views as files and never rewrites their keys while an ECO copies the run
+start top_layout make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_build PARTITION_RUN=$run top-finish
 finish slice_eco hub_eco top_layout
 
 # the partitions' sign-off runs beside the top's ECO runs
