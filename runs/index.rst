@@ -466,6 +466,78 @@ are empty where the run stopped before the stage that measures them.
      -
      - 4,910.9
      - :doc:`rebuild`
+   * - slice e2e
+     - ``77e9df0`` (stages taken by key in ``550bfe0``)
+     - slice
+     - routed, 10 threads, same synthesized netlist as r6
+     - +17.1 (routed, ECO's first timing)
+     - 0
+     - +7.4 (routed, ECO's first timing)
+     - 0
+     -
+     - 22,296 synthesized
+     -
+     - :doc:`rebuild`
+   * - hub e2e
+     - ``77e9df0`` (stages taken by key in ``550bfe0``)
+     - hub
+     - routed, 5 threads
+     - +34.2 (routed, ECO's first timing)
+     - 0
+     - +10.5 (routed, ECO's first timing)
+     - 0
+     -
+     - 4,109 synthesized
+     -
+     - :doc:`rebuild`
+   * - slice e2eeco
+     - ``550bfe0``
+     - slice
+     - routed ECO from e2e by ``make signoff``, 4 threads, two rounds with the clock step; SIGNOFF PASS
+     - +24.1 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 4,191.5
+     - :doc:`rebuild`
+   * - hub e2eeco
+     - ``550bfe0``
+     - hub
+     - routed ECO from e2e by ``make signoff``, nothing to repair; SIGNOFF PASS
+     - +34.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 994.6
+     - :doc:`rebuild`
+   * - top e2e
+     - ``550bfe0``
+     - top
+     - routed by ``make signoff`` with the views of slice and hub e2e, 9 threads
+     - flat +30.4
+     - 0
+     - flat -12.9 at FF (473 endpoints)
+     - 0
+     -
+     -
+     -
+     - :doc:`rebuild`
+   * - top e2eeco
+     - ``550bfe0``
+     - top
+     - first routed ECO run of ``make signoff``, two rounds, branch balance, 9 threads
+     - flat +1.2
+     - 0
+     - flat -6.7 at FF (579 endpoints left to the next run)
+     - 0
+     -
+     -
+     -
+     - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

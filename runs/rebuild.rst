@@ -423,3 +423,91 @@ the process group of the top's ECO run that had started them, when that run
 was stopped; the second pair ran to the end (slice: setup +26.0 ps, hold
 +9.5 ps, clock latency 261.1 ps and skew 61.3 ps, IR drop 0.38%; hub as in
 r6eco).
+
+``make signoff`` end to end, run e2e
+------------------------------------
+
+The stages of the flow, the timing views and the ECO runs of every level are
+now keyed by the content of their inputs (``eb3b00d``), so that
+``make signoff`` can go on from where an earlier call ended, and it lays
+the top out beside the partitions' ECO runs. ``make signoff RUN=e2e
+NUM_CORES=9`` ran from a clean clone of ``550bfe0`` with a new, empty build
+folder, except for the two partition layouts: those had been started by
+hand (``make RUN=e2e slice-views`` and ``hub-views``, 10 and 5 threads) in a
+clean clone of ``77e9df0`` on the same build folder, since their stage
+inputs were the same in both commits, and the call took them by their keys
+and wrote their views again. A first call on ``eb3b00d`` failed its slice
+ECO step within seconds: the top's layout call, made with ``RUN`` set to the
+partitions' routed runs, rewrote their view keys while the slice's ECO
+copied the same folder, and the copy met a temporary key file. That call
+was stopped; ``550bfe0`` gives the top's call the ECO runs' name instead.
+
+The steps, with their times of day (UTC, 26 December) on the 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ran
+     - result
+   * - ``slice_layout``, ``hub_layout``
+     - 01:58 to 02:36, by hand; views again at 02:38
+     - pass; the slice's synthesized netlist is the same file as r6's
+       (22,296 cells)
+   * - ``hub_eco``
+     - 02:38 to 02:40, 2 threads
+     - pass; nothing to repair, as in r6eco
+   * - ``slice_eco``
+     - 02:38 to 03:59, 4 threads
+     - pass; round one sized four buffers of the write-back map gates'
+       trees (latest register 337.8 to about 325.1 ps by the ECO's timer),
+       round two two more and six hold cells
+   * - ``top_layout``
+     - 02:38 to 03:47, 9 threads, on the views of slice and hub e2e
+     - pass; the routed top reads as top r6 did at the ECO's first
+       timing (setup -30.8 ps, hold +3.8 ps)
+   * - ``signoff_slice``, ``signoff_hub`` (e2eeco)
+     - 04:00 to 04:30 and 04:14, 2 threads each
+     - **SIGNOFF PASS** both; slice setup +24.1 ps, hold +9.4 ps, clock
+       latency 261.4 ps, skew 62.0 ps, IR drop 0.38%; hub setup +34.2 ps,
+       hold +9.0 ps
+   * - flat timing before ``top_eco``
+     - 04:00 to 04:15
+     - functional setup +30.4 ps, hold -5.9 ps at SS and -12.9 ps at FF
+       (473 endpoints); insertion 507.9 to 679.2 ps, skew 171.3 ps at SS
+   * - ``top_eco`` (e2eeco)
+     - 04:15 to 05:47, 9 threads
+     - pass; its first round made 21 clock changes (two drivers of the
+       free tree's upper level to ``BUFx16f``, one repeater, one leaf
+       split, 15 gate pads and two slice level buffers removed) and added
+       26 slew buffers and 823 hold buffers of the top's own repair, with
+       186 cells sized or swapped for setup; its second round added four
+       repeaters on the free tree's upper nets, 8 hold buffers and 6 slew
+       buffers, and its detailed route needed the retry on a pin without an
+       access point once
+   * - flat timing before ``top_eco2``
+     - 05:47 to 06:02
+     - functional setup +1.2 ps, hold +13.3 ps at SS and -6.7 ps at FF
+       (579 endpoints, left by round one to this run); insertion 494.0 to
+       594.9 ps, skew 100.9 ps at SS; 306.8 to 384.3 ps, 77.5 ps at FF
+   * - ``top_eco2`` (e2eecoeco2)
+     - from 06:02, 9 threads
+     - its first round ended at 06:32: the partitions' window was 504.7 to
+       579.1 ps at SS, and 12 clock changes (8 gate pads removed, 5 pads
+       added ahead of two gates and two free leaves) with 47 cells changed
+       in all; the second round was running at this commit
+
+The top's third ECO run, its sign-off, flat timing, clock insertion and the
+project's other checks had not started at this commit. Each finished step
+is keyed, so ``make signoff RUN=e2e`` on the same build folder goes on from
+the second ECO run. For the top's ECO runs that holds only if flat timing
+writes the same lists again: flat timing and clock insertion of top e2e,
+run again into a separate folder, wrote hold endpoint and clock arrival
+files equal byte for byte to those that the first ECO run was given.
+
+The top's first ECO run reached flat setup of +1.2 ps only. Its setup
+repair ended both rounds with RSZ-0062 (not all setup violations repaired),
+32 endpoints left by its own count and the worst at an APB read data
+register, ``u_apb.apb_prdata``. The runs of record reached +31.6 ps by
+other ECO runs (see above); whether the later ECO runs of e2e recover the
+margin was not known at this commit.

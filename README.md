@@ -17,7 +17,9 @@ pass4ecod) was replaced ([Rebuild](runs/rebuild.rst)). Flat timing across
 the levels passes setup and hold in both modes, and clock insertion through
 both levels meets its targets: 509.1 to 592.1 ps with 83.0 ps of skew at SS,
 320.4 to 381.2 ps with 60.8 ps at FF. The runs of record were reached stage
-by stage; `make signoff` has not run end to end with the final scripts (see
+by stage. `make signoff` with the final scripts (run e2e) has taken both
+partitions through their ECO runs to `SIGNOFF PASS` and the top through the
+first of its three ECO runs; it had not ended at this commit (see
 Building and Open).
 
 ## RTL freeze
@@ -115,9 +117,21 @@ runs r6eco and then r6eco2 (from r6eco, with the slice's clock step), top r6
 (laid out with the views of r6), and five top ECO runs, r6eco and r6ecoeco2
 with an earlier clock step that removed level buffers, r6eco3 and r6eco4
 with the branch balance, and r6eco5 with the slew step and the views of
-r6eco2. `make signoff` has not run end to end with this flow: it would take
-the top from r6 through three ECO runs with the final scripts, which is not
-the chain by which r6eco5 was reached.
+r6eco2. That chain is not the one that `make signoff` takes with the final
+scripts, which is three top ECO runs from the routed top.
+
+`make signoff RUN=e2e NUM_CORES=9` then ran with the final scripts from a
+clean clone of `550bfe0`, on a build folder that held only the two partition
+layouts of the same stage inputs, made by hand in a clean clone of
+`77e9df0` ([Rebuild](runs/rebuild.rst), section "make signoff end to end").
+Its partition ECO runs e2eeco are `SIGNOFF PASS` (slice setup +24.1 ps,
+hold +9.4 ps, skew 62.0 ps; hub +34.2 ps and +9.0 ps), and its top was laid
+out and through its first ECO run (flat functional setup +1.2 ps, hold
+-6.7 ps at FF on 579 endpoints that the third ECO run takes, clock insertion
+494.0 to 594.9 ps with 100.9 ps of skew at SS). The second ECO run was
+still running at this commit; the third, the top's sign-off and the
+project's checks had not started. Every step before them is keyed, so the
+same call on the same build folder goes on from there.
 
 ## Documents
 
@@ -153,8 +167,10 @@ The record of this pass is [Closing the open checks](runs/closure.rst).
 - The runs of record did not all run the final ECO script: the slice's
   r6eco2 ran before the ECO's slew step was added (it had no slew miss), and
   the top reached r6eco5 through r6eco and r6ecoeco2, whose clock step
-  removed level buffers and has since been replaced. `make signoff` has not
-  run end to end with the final scripts (see Building).
+  removed level buffers and has since been replaced. `make signoff` with
+  the final scripts (run e2e) had not ended at this commit: its
+  partitions are `SIGNOFF PASS`, its top had not reached sign-off (see
+  Building).
 - The ECO's `repair_design` stops on RSZ-0074 (net `net6815`, whose global
   route reaches one of its 37 pins) in every round of the top's ECO runs,
   and is logged as a warning. After it the ECO's own slew report named no
