@@ -492,15 +492,16 @@ The steps, with their times of day (UTC, 26 December) on the 15 cores:
        594.9 ps, skew 100.9 ps at SS; 306.8 to 384.3 ps, 77.5 ps at FF
    * - ``top_eco2`` (e2eecoeco2)
      - from 06:02, 9 threads
-     - its first round ended at 06:32: the partitions' window was 504.7 to
-       579.1 ps at SS, and 12 clock changes (8 gate pads removed, 5 pads
-       added ahead of two gates and two free leaves) with 47 cells changed
-       in all; the second round was running at this commit
+     - its first round had planned its changes by 06:32: the partitions'
+       window was 504.7 to 579.1 ps at SS, and 12 clock changes (8 gate pads
+       removed, 5 pads added ahead of two gates and two free leaves) with 47
+       cells changed in all. Its detailed route stopped on a pin without an
+       access point (DRT-1231), and the retry was routing at this commit
 
 The top's third ECO run, its sign-off, flat timing, clock insertion and the
 project's other checks had not started at this commit. Each finished step
 is keyed, so ``make signoff RUN=e2e`` on the same build folder goes on from
-the second ECO run. For the top's ECO runs that holds only if flat timing
+the second ECO run, which starts again from its copy of the first. For the top's ECO runs that holds only if flat timing
 writes the same lists again: flat timing and clock insertion of top e2e,
 run again into a separate folder, wrote hold endpoint and clock arrival
 files equal byte for byte to those that the first ECO run was given.
