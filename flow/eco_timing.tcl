@@ -196,6 +196,94 @@ proc eco_violators {block check} {
 # before the repairs. The driver of each net with a pin over the limit is
 # sized up, while the timer shows that pin within 10 ps of the limit or over
 # it.
+# a net whose largest driver still leaves a pin within 10 ps of the limit is
+# split: on the top's scan enable net net7372 (run e2eeco) a BUFx8 drove
+# 117 um of wire across the hub to two buffers at 343.8 ps, and a BUFx24
+# left them at 324.8 ps (run e2eecoeco2), since the wire's own delay rules
+# there. The loads nearer the farthest load than the driver go behind a
+# repeater at the middle of the way to them, or at the point of that way
+# nearest the middle that lies outside every macro and partition.
+proc eco_split_net {block net driver flavor} {
+  set unit [$block getDbUnitsPerMicron]
+  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+  set loads {}
+  set reach -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    lappend loads [list $iterm $x $y $distance]
+    if {$distance > $reach} {
+      set reach $distance
+      set xf $x
+      set yf $y
+    }
+  }
+  # the far loads: those nearer the farthest load than the driver
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {abs($x - $xf) + abs($y - $yf) < $distance} {
+      lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+    utl::warn FLW 976 "eco: net [$net getName] has no loads to split off"
+    return
+  }
+  set x1 [expr {$sum_x / [llength $far]}]
+  set y1 [expr {$sum_y / [llength $far]}]
+  # blocked: macros and partitions with 2 um around them, and outside the core
+  set core [$block getCoreArea]
+  set margin [expr {2 * $unit}]
+  set blocked {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      set box [$other getBBox]
+      lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set place {}
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set t [expr {0.5 + 0.05 * $step}]
+    set x [expr {round($x0 + $t * ($x1 - $x0))}]
+    set y [expr {round($y0 + $t * ($y1 - $y0))}]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+      continue
+    }
+    set free 1
+    foreach box $blocked {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set place [list $x $y]
+      break
+    }
+  }
+  if {$place eq ""} {
+    utl::warn FLW 976 "eco: net [$net getName] has no free point between its driver and its far loads"
+    return
+  }
+  lassign $place x y
+  set cell [[ord::get_db] findMaster BUFx12f$flavor]
+  insert_buffer -buffer_cell [$cell getName] -net [$net getName] -load_pins $far \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  utl::info FLW 975 [format "eco: %d of %d loads of %s, driven by %s, behind a repeater at (%.1f, %.1f) um" \
+    [llength $far] [llength $loads] [$net getName] [$driver getName] [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+}
+set split_nets [dict create]
 foreach entry [eco_violators $block -max_slew] {
   lassign $entry inst pin_name limit
   set net [[$inst findITerm $pin_name] getNet]
@@ -226,6 +314,10 @@ foreach entry [eco_violators $block -max_slew] {
   }
   utl::info FLW 974 [format "eco: %s/%s from %.1f to %.1f ps of slew, its driver %s from %s to %s" \
     [$inst getName] $pin_name $start [get_property $pin slew_max] [$driver getName] $master [[$driver getMaster] getName]]
+  if {[get_property $pin slew_max] > $limit - 10.0 && ![dict exists $split_nets [$net getName]]} {
+    dict set split_nets [$net getName] 1
+    eco_split_net $block $net $driver $flavor
+  }
 }
 
 # repair
