@@ -538,6 +538,21 @@ are empty where the run stopped before the stage that measures them.
      -
      -
      - :doc:`rebuild`
+   * - top e2eeco, next machine
+     - ``2d50913``
+     - top
+     - the same run made again by ``make signoff`` from an empty build
+       folder, with the same flat figures; sign-off slack, clocks and 16
+       other checks pass, electrical fails on three pins at up to 343.8 ps
+       of slew (scan enable net ``net7372``); drc and eleven more not ended
+     - +1.2 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     -
+     -
+     -
+     - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

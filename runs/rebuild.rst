@@ -512,3 +512,103 @@ repair ended both rounds with RSZ-0062 (not all setup violations repaired),
 register, ``u_apb.apb_prdata``. The runs of record reached +31.6 ps by
 other ECO runs (see above); whether the later ECO runs of e2e recover the
 margin was not known at this commit.
+
+``make signoff`` from an empty build folder, on the next machine
+------------------------------------------------------------------
+
+The machine that held run e2e was replaced before it ended, and its build
+folders were lost with it. ``make signoff RUN=e2e NUM_CORES=10`` then ran
+from a clean clone of ``2d50913`` with an empty build folder, from 08:01 UTC
+(26 December). It repeated the first run e2e figure for figure wherever
+both reached, so the steps are deterministic at these thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ran
+     - result
+   * - ``slice_layout``, ``hub_layout``
+     - 08:01 to 08:45 and 08:27, 10 and 5 threads
+     - pass
+   * - ``hub_eco``, ``slice_eco``, ``top_layout``
+     - to 08:47, 09:47 and 09:44; 2, 5 and 10 threads
+     - pass
+   * - ``signoff_slice``, ``signoff_hub`` (e2eeco)
+     - to 10:11 and 09:57, 2 threads each
+     - **SIGNOFF PASS** both, with the first run's figures: slice setup
+       +24.1 ps, hold +9.4 ps, cell area 4,191.5 um2; hub +34.2 ps and
+       +9.0 ps
+   * - flat timing before ``top_eco``
+     - 09:44 to 09:58
+     - as the first run: functional setup +30.4 ps, hold -12.9 ps at FF on
+       473 endpoints, insertion 507.9 to 679.2 ps at SS
+   * - ``top_eco`` (e2eeco)
+     - 09:58 to 11:06, 10 threads
+     - pass; flat timing after it as the first run's: setup +1.2 ps, hold
+       -6.7 ps at FF on 579 endpoints
+   * - ``top_eco2`` (e2eecoeco2)
+     - from 11:19
+     - ended by the kernel at 12:01 (exit 137, out of memory) in its first
+       round's detailed route; see below
+
+Sign-off of the top's first ECO run was tried beside it, as
+``signoff run signoff/qcu_top.toml`` with the same settings as
+``make signoff`` into folders of its own (``--only slack,electrical,clocks``,
+then a whole run, which was stopped before it ended). Slack passed (setup
++1.2 ps, hold +5.2 ps by the partitions' views), clocks passed, and so did
+lock, placement, size, structure, design, grid, equiv, parasitics, bench,
+corners, crossings, power, coverage, routing, lvs and ir. drc, mutants,
+gatesim, rtl, sdc, constrained, exceptions, macros, levels, goals, faults and
+record had not ended when it was stopped. Electrical failed on three pins
+over the 320 ps slew limit, in both modes: ``place7372/A`` at 343.8 ps and
+``place7240/A`` at 343.4 ps at SS, on the top's scan enable net ``net7372``,
+and ``place6967/A`` at 329.2 ps on the configuration net
+``age_limit[5]``. ``net7372`` is driven by a ``BUFx8`` at (12.5, 108.0) um,
+west of the hub, and runs 117 um across the hub to the two buffers at
+x = 124.5 and 129.3 um. The second ECO run's slew step sized that driver to
+``BUFx24``, which left both pins at 324.8 and 324.4 ps by its own timer, and
+its ``repair_design`` left them there too (its report after the repairs names
+both as violated). The old step sizes drivers only, so the later ECO runs
+could not have mended that net, and the top's sign-off would have failed on
+it.
+
+``e13538f`` adds a split to the slew step: a net that its largest driver
+still leaves within 10 ps of the limit has its far loads (those nearer the
+farthest load than the driver) put behind a ``BUFx12f`` repeater at the
+middle of the way to them, or at the nearest point of that way outside every
+macro and partition. On e2eeco's database, with the driver at ``BUFx24``,
+it put the two buffers behind a repeater at (92.9, 108.1) um, 2 um east of
+the hub's edge. A routed ECO run from e2eeco with the new step was started
+in a build folder of its own, and reached its first round's detailed route;
+it was stopped with the others (see below), so no sign-off ran on it.
+
+The second ECO run of the chain was ended by the kernel's out-of-memory
+killer: it ran beside that routed ECO run (17 GB) and the whole sign-off run
+(6.4 GB in the sign-off command and three DRC processes), and the machine's
+47 GB were not enough for the three. The sign-off run and the other ECO run
+were then stopped by their process groups, and so was the ``make signoff``
+call, whose later steps were timing the unfinished second run's folder.
+
+``make signoff RUN=e2e NUM_CORES=12`` was then started again at 12:07 in
+the same clone, updated to ``e13538f``, on the same build folder. Both
+partitions' layouts and the top's were taken by their keys. The ECO script
+is an input of the partitions' ECO runs as well, so those ran again (slice
+12:07 to 13:05 at 6 threads, with no split, since its slew misses are on
+delay cells that the step does not size), and their timing views came out
+equal byte for byte to those of the first call. Flat timing before the
+top's first ECO run gave the same figures as before. In that run's first
+round the slew step sized the driver of the top's scan enable net
+``net7366`` (76 loads, among them the reorder buffer's ``slot_valid``
+registers) from ``BUFx10`` to ``BUFx24``, which still left 339.3 ps, and
+then put 55 of its loads behind a repeater at (202.5, 127.2) um; the
+timer's figure for the split-off loads, 66.3 ps, has no routed parasitics
+behind it. Both partitions'
+sign-off runs (e2eeco) were **SIGNOFF PASS** again with the same figures
+(slice 13:05 to 13:21, hub to 13:11, 3 threads each). At 13:36 the top's
+first ECO run was in its first round's detailed route, with 1,054 cells
+changed and 14,323 nets to route again. Its second round, the second and
+third ECO runs, the top's sign-off and the project's checks had not
+started at this commit; the partitions' ``--record`` rows went into the
+clone's ``runs/signoff.csv``, not into this repository's, which keeps the
+set of record.

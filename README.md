@@ -17,10 +17,12 @@ pass4ecod) was replaced ([Rebuild](runs/rebuild.rst)). Flat timing across
 the levels passes setup and hold in both modes, and clock insertion through
 both levels meets its targets: 509.1 to 592.1 ps with 83.0 ps of skew at SS,
 320.4 to 381.2 ps with 60.8 ps at FF. The runs of record were reached stage
-by stage. `make signoff` with the final scripts (run e2e) has taken both
-partitions through their ECO runs to `SIGNOFF PASS` and the top through the
-first of its three ECO runs; it had not ended at this commit (see
-Building and Open).
+by stage. `make signoff` with the final scripts has not yet run to its
+end: from an empty build folder it takes both partitions to `SIGNOFF PASS`
+and the top through its first ECO run, whose sign-off then failed only its
+slew check, on a scan enable net that the ECO's slew step could not mend.
+`e13538f` lets that step split such a net, and the call was started again
+on it; it had not ended at this commit (see Building and Open).
 
 ## RTL freeze
 
@@ -129,9 +131,33 @@ hold +9.4 ps, skew 62.0 ps; hub +34.2 ps and +9.0 ps), and its top was laid
 out and through its first ECO run (flat functional setup +1.2 ps, hold
 -6.7 ps at FF on 579 endpoints that the third ECO run takes, clock insertion
 494.0 to 594.9 ps with 100.9 ps of skew at SS). The second ECO run was
-still running at this commit; the third, the top's sign-off and the
-project's checks had not started. Every step before them is keyed, so the
-same call on the same build folder goes on from there.
+still running when that machine was replaced, and its build folder was
+lost.
+
+On the next machine `make signoff RUN=e2e NUM_CORES=10` ran from a clean
+clone of `2d50913` with an empty build folder and repeated those figures
+exactly, up to the top's first ECO run ([Rebuild](runs/rebuild.rst),
+section "make signoff from an empty build folder, on the next machine").
+The sign-off command on that run's top, run beside the chain, failed only
+the slew check of all the checks that ended (drc and eleven more had not):
+two buffers on the top's scan enable net `net7372` at 343.8 ps and a
+configuration net at 329.2 ps, against 320 ps. The second ECO run sized the
+scan enable net's driver to `BUFx24`, which left 324.8 ps, since the net
+crosses the hub with 117 um of wire; that run was then ended by the kernel
+for want of memory, beside a second routed ECO run and a sign-off run that
+were started as probes. `e13538f` makes the ECO's slew
+step split a net that its largest driver leaves over the limit, and the
+same call was started again on it in the same build folder: the layouts
+were taken by their keys, and the partitions' ECO runs ran again, since the
+ECO script is one of their inputs. At this commit
+its partitions' ECO runs were `SIGNOFF PASS` again with the same figures
+(slice setup +24.1 ps, hold +9.4 ps; hub +34.2 ps, +9.0 ps), and the top's
+first ECO run was routing its first round, in whose slew step the top's
+other scan enable net `net7366` had 55 of its 76 loads put behind a
+repeater (its `BUFx24` driver still left 339.3 ps). The second and third
+ECO runs, the top's sign-off and the project's checks had not started.
+Every step before them is keyed, so the same call on the same build folder
+goes on from there.
 
 ## Documents
 
@@ -168,9 +194,12 @@ The record of this pass is [Closing the open checks](runs/closure.rst).
   r6eco2 ran before the ECO's slew step was added (it had no slew miss), and
   the top reached r6eco5 through r6eco and r6ecoeco2, whose clock step
   removed level buffers and has since been replaced. `make signoff` with
-  the final scripts (run e2e) had not ended at this commit: its
-  partitions are `SIGNOFF PASS`, its top had not reached sign-off (see
-  Building).
+  the final scripts had not ended at this commit (see Building).
+- The ECO's slew step splits a net only on the evidence of the run before
+  it: a net that the last ECO round routes over the limit is seen by
+  sign-off alone. The split was tried on one net of the top's first ECO run
+  (e2eeco at `2d50913`), by placing the repeater, and not yet through a
+  routed ECO run to sign-off.
 - The ECO's `repair_design` stops on RSZ-0074 (net `net6815`, whose global
   route reaches one of its 37 pins) in every round of the top's ECO runs,
   and is logged as a warning. After it the ECO's own slew report named no
