@@ -123,17 +123,19 @@ $(1)_ECO_FROM_DB := $(BUILD)/$(1)/$(ECO_FROM)/results/6_final.odb
 $$($(1)_ECO_KEY): FORCE
 	@test -n "$(ECO_FROM)" && test "$(ECO_FROM)" != "$(RUN)" && test -f $$($(1)_ECO_FROM_DB) \
 	  || { echo "$(2)-eco: ECO_FROM must name another routed run of $(1)"; exit 1; }
-	@$$(call key,$$($(1)_ECO_FROM_DB) flow/eco_timing.tcl $(ECO_CLOCK_$(1)) $$($(1)_SDC) $$($(1)_SETTINGS),$(LAYOUT_DONT_USE))
+	@$$(call key,$$($(1)_ECO_FROM_DB) flow/eco_timing.tcl flow/eco_round.sh $(ECO_CLOCK_$(1)) $$($(1)_SDC) $$($(1)_SETTINGS),$(LAYOUT_DONT_USE))
 
 $(BUILD)/$(1)/$(RUN).eco.done: $$($(1)_ECO_KEY)
 	rm -rf $$($(1)_DIR)
 	cp -a $(BUILD)/$(1)/$(ECO_FROM) $$($(1)_DIR)
 	rm -rf $$($(1)_DIR)/views $$($(1)_DIR)/views.key
 	cp $$($(1)_SDC) $$($(1)_RESULTS)/6_eco.sdc
-	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
+	flow/eco_round.sh $$($(1)_RESULTS)/6_eco.access \
+	  $(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
 	  QCU_ECO_CLOCK_TCL=$(ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report
-	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
+	flow/eco_round.sh $$($(1)_RESULTS)/6_eco2.access \
+	  $(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" RUN_SCRIPT=flow/eco_timing.tcl \
 	  QCU_ECO_CLOCK_TCL=$(ECO_CLOCK_$(1)) RUN_LOG_NAME_STEM=6_eco2 run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-6_report do-gds
 	touch $$@

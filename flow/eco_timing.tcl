@@ -6,6 +6,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # tree step, and the slice (run pass3eco) then missed sign-off's port hold by
 # 7.4 ps at FF.
 load_design 6_1_fill.odb 6_eco.sdc
+# the files that record which steps this round took, by the checksums of their
+# inputs; they are written with the round's database, once its route has
+# ended, so that a round started again from its input takes them again
+set ::eco_done_files [dict create]
 set block [ord::get_db_block]
 
 # parasitics of the routed block
@@ -458,9 +462,7 @@ foreach entry $flat_misses {
   incr flat_added
 }
 if {$flat_key ne ""} {
-  set done_out [open $flat_done_file w]
-  puts $done_out [join [concat [list $flat_key] [dict keys $flat_done]] "\n"]
-  close $done_out
+  dict set ::eco_done_files $flat_done_file [join [concat [list $flat_key] [dict keys $flat_done]] "\n"]
 }
 utl::info FLW 945 "eco: $flat_added delay cells for flat hold, $flat_ports port endpoints left to the top's own repair"
 
@@ -538,6 +540,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# cells named by an earlier start of this round, whose detailed route stopped
+# on a pin of theirs without an access point (see below): their signal nets
+# are routed again too
+set access_path $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM).access
+set access_cells {}
+if {[file exists $access_path]} {
+  set access_file [open $access_path]
+  set access_cells [split [string trim [read $access_file]] "\n"]
+  close $access_file
+}
+foreach name $access_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 978 "eco: cell $name, named in $access_path, is not found"
+  }
+  eco_nets $inst changed_nets {POWER GROUND CLOCK}
+  utl::info FLW 979 "eco: the signal nets of $name are routed again, after a stop on its pin"
+}
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -552,17 +572,24 @@ if {$changed == 0} {
 global_route -end_incremental
 
 # detailed routing, as the flow's
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+set drc_path $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete -force $drc_path
+set route_args [list -output_drc $drc_path -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 # a pin without an access point (DRT-1231) stopped the hub's ECO (run r6t,
-# round 1) on a register next to no change, as it had stopped others before.
-# the nets of that pin's cell are routed again from their global routes, and
-# the detailed route runs again, three times at most. the pin's name is read
-# from this run's log, where the router writes it.
-set route_attempt 1
-while {[catch {detailed_route {*}$route_args} route_message]} {
+# round 1) on a register next to no change, as it had stopped others before:
+# the router stops when none of a pin's access points lies in the box that
+# one of its workers routes. A second detailed route in the same process (top
+# run e2eeco, round 1, at e4fbc7f) began with 10,664 violations and kept 466
+# of them, the count at which the first had stopped, through 60 iterations,
+# most of them spacing to the power rails. So the round ends here instead,
+# naming the pin's cell in the file read above, and flow/eco_round.sh starts
+# it again from its unchanged input with that cell's signal nets routed
+# again. The pin's name is read from this run's log, where the router writes
+# it.
+if {[catch {detailed_route {*}$route_args} route_message]} {
   set pin_name ""
   set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   if {[file exists $log_path]} {
@@ -572,22 +599,28 @@ while {[catch {detailed_route {*}$route_args} route_message]} {
     }
     close $log_file
   }
-  if {![string match *DRT-1231* $route_message] || $route_attempt >= 4 || $pin_name eq ""} {
-    utl::error FLW 969 "eco: detailed route stopped ($route_message) at attempt $route_attempt, pin '$pin_name'"
+  if {![string match *DRT-1231* $route_message] || $pin_name eq ""} {
+    utl::error FLW 969 "eco: detailed route stopped ($route_message), pin '$pin_name'"
   }
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  if {$inst eq "NULL"} {
+  set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  if {[$block findInst $cell_name] eq "NULL"} {
     utl::error FLW 969 "eco: detailed route stopped at $pin_name, whose cell is not found"
   }
-  global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  utl::warn FLW 970 "eco: no access point at $pin_name, its cell's nets are routed again (attempt [incr route_attempt])"
+  set access_file [open $access_path a]
+  puts $access_file $cell_name
+  close $access_file
+  utl::error FLW 970 "eco: no access point at $pin_name; the round starts again with its cell's signal nets routed again ([llength $access_cells] such starts before)"
+}
+# a detailed route that ends with violations ends the round: the later rounds
+# route only the nets that they change, and sign-off would fail on it hours on
+if {![file exists $drc_path]} {
+  utl::error FLW 977 "eco: the detailed route wrote no report $drc_path"
+}
+set drc_file [open $drc_path]
+set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+if {$drc_count > 0} {
+  utl::error FLW 977 "eco: the detailed route ended with $drc_count violations ($drc_path)"
 }
 
 estimate_parasitics -global_routing
@@ -597,3 +630,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+dict for {done_path done_text} $::eco_done_files {
+  set done_out [open $done_path w]
+  puts $done_out $done_text
+  close $done_out
+}

@@ -456,10 +456,11 @@ proc eco_clock_new_buffer {block master prefix parent iterms x y} {
 proc eco_clock_apply {block plan} {
   global eco_clock_driver
   set db [ord::get_db]
+  # the checksum goes into the results with the round's database, once its
+  # route has ended (flow/eco_timing.tcl), so that a round started again
+  # takes the step again
   if {$::eco_clock_arrivals_key ne ""} {
-    set done_out [open $::eco_clock_done_file w]
-    puts $done_out $::eco_clock_arrivals_key
-    close $done_out
+    dict set ::eco_done_files $::eco_clock_done_file $::eco_clock_arrivals_key
   }
   foreach step $plan {
     set kind [lindex $step 0]

@@ -130,7 +130,7 @@ $(TOP_BUILD).eco.key: FORCE
 	@test -n "$(TOP_ECO_FROM)" && test "$(TOP_ECO_FROM)" != "$(TOP_BUILD)" && test -f $(TOP_ECO_FROM_DB) \
 	  || { echo "top-eco: TOP_ECO_FROM must name another routed top"; exit 1; }
 	@$(call key,$(TOP_ECO_FROM_DB) $(TOP_ECO_VIEW_FILES) $(TOP_PARTITION_GDS) $(QCU_ECO_CLOCK_ARRIVALS) \
-	  $(QCU_ECO_HOLD_ENDPOINTS) flow/eco_timing.tcl flow/qcu_top/eco_clock.tcl constraints/qcu_top_func.sdc \
+	  $(QCU_ECO_HOLD_ENDPOINTS) flow/eco_timing.tcl flow/eco_round.sh flow/qcu_top/eco_clock.tcl constraints/qcu_top_func.sdc \
 	  flow/qcu_top/config.mk,$(TOP_DONT_USE))
 
 $(TOP_BUILD).eco.done: $(TOP_BUILD).eco.key
@@ -138,9 +138,11 @@ $(TOP_BUILD).eco.done: $(TOP_BUILD).eco.key
 	cp -a $(TOP_ECO_FROM) $(TOP_BUILD)
 	cp constraints/qcu_top_func.sdc $(TOP_RESULTS)/6_eco.sdc
 	$(if $(PARTITION_RUN),cp $(foreach folder,$(TOP_PARTITION_VIEWS),$(folder)/*.lef $(folder)/*.lib $(folder)/*_latency.txt) $(TOP_BUILD)/views/)
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" QCU_ECO_CLOCK_TCL=flow/qcu_top/eco_clock.tcl RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco run
+	flow/eco_round.sh $(TOP_RESULTS)/6_eco.access \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" QCU_ECO_CLOCK_TCL=flow/qcu_top/eco_clock.tcl RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-6_report
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" QCU_ECO_CLOCK_TCL=flow/qcu_top/eco_clock.tcl RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 run
+	flow/eco_round.sh $(TOP_RESULTS)/6_eco2.access \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" QCU_ECO_CLOCK_TCL=flow/qcu_top/eco_clock.tcl RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 run
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-6_report do-gds
 	touch $@
 
