@@ -553,6 +553,35 @@ are empty where the run stopped before the stage that measures them.
      -
      -
      - :doc:`rebuild`
+   * - top e2eeco, third machine
+     - ``e4fbc7f``
+     - top
+     - first ECO run of ``make signoff`` from an empty build folder; the
+       router stopped with DRT-1231 in both rounds, and the same-process
+       retry wrote round 1's database with 466 violations; call stopped
+     -
+     -
+     -
+     - 0
+     - 466 (round 1)
+     -
+     -
+     - :doc:`rebuild`
+   * - top e2eeco, made again
+     - ``f3a06e0``
+     - top
+     - the same ECO run by the same make call: round 1 stopped once with
+       DRT-1231, started again in a new process and routed clean, round 2
+       clean; sign-off passes electrical and every other check that ended
+       but slack, one FF hold path 1.2 ps short
+     - flat +2.7
+     - 0
+     - flat -4.9 at FF (166 endpoints left to the next run)
+     - 0
+     - 0
+     -
+     -
+     - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -612,3 +612,117 @@ third ECO runs, the top's sign-off and the project's checks had not
 started at this commit; the partitions' ``--record`` rows went into the
 clone's ``runs/signoff.csv``, not into this repository's, which keeps the
 set of record.
+
+``make signoff`` on a third machine: the router's stop in the top's ECO
+-----------------------------------------------------------------------
+
+The machine was replaced again and the build folder was lost.
+``make signoff RUN=e2e NUM_CORES=12`` ran from a clean clone of ``e4fbc7f``
+with an empty build folder, from 14:01 UTC (26 December). It repeated the
+earlier calls' figures wherever they were read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ran
+     - result
+   * - ``slice_layout``, ``hub_layout``
+     - 14:01 to 14:36 and 14:21, 12 and 6 threads
+     - pass
+   * - ``hub_eco``, ``slice_eco``, ``top_layout``
+     - to 14:38, 15:32 and 15:38; 3, 6 and 12 threads
+     - pass
+   * - ``signoff_slice``, ``signoff_hub`` (e2eeco)
+     - to 15:53 and 15:45, 3 threads each
+     - **SIGNOFF PASS** both, with the earlier figures: slice setup
+       +24.1 ps, hold +9.4 ps, cell area 4,191.5 um2; hub +34.2 ps and
+       +9.0 ps
+   * - flat timing before ``top_eco``
+     - 15:38 to 15:49
+     - as before: functional setup +30.4 ps, hold -12.9 ps at FF on 473
+       endpoints, insertion 507.9 to 679.2 ps at SS
+   * - ``top_eco`` (e2eeco)
+     - from 15:49, 12 threads
+     - stopped at 17:00 in its second round; see below
+
+The top's first ECO run changed 1,054 cells in its first round, with the
+split of the scan enable net ``net7366`` as before (55 of 76 loads behind a
+repeater at (202.5, 127.2) um), and gave 14,323 nets to the router. In the
+detailed route's third iteration the router stopped with DRT-1231: pin
+``u_merge.g_buffer[3].u_buffer.entry[547]$_DFF_P_/SE`` has no access point.
+No cell within 3 um or one row of that register had changed (a comparison of
+the instances of the routed top and of the round's result). The router
+raises this error when none of a pin's access points lies in the box that
+one of its workers routes. The script's retry then destroyed that cell's
+wires and ran the detailed route again in the same process: it began with
+10,664 violations, reached 466 in its fifth iteration, the count at which
+the first route had stopped, and kept exactly 466 through the 64th. The
+round then wrote its database with them (236 metal spacing, most of them to
+the power rails, 96 end-of-line keep-out, 67 to be checked again, 29 shorts,
+19 cut spacing and 19 end-of-line spacing). Its second round, which changed
+20 cells, stopped with DRT-1231 again in its first iteration, on
+``u_regs.quads_in[6]$_SDFF_PN0_/SE``, and its retry began with 10,248
+violations. The call was stopped at 17:00: every later step would have
+worked on a database with violations that sign-off's drc check fails.
+
+``f3a06e0`` changes the step. On DRT-1231 the round now ends: it names the
+pin's cell in a file beside its results, and ``flow/eco_round.sh`` starts
+the round again, in a new process, from its unchanged input, with the signal
+nets of every cell so named routed again, three times at most. The clock
+step and the flat hold step write the checksums by which a later round
+skips them only with the round's database, so a round started again takes
+them again. A detailed route that ends with violations, or writes no report,
+now ends the round (FLW-0977) instead of handing its database on.
+
+The top's first ECO run was then made again with ``f3a06e0``, by the same
+``make top-eco`` call that ``make signoff`` makes, on the same routed top,
+partition views and flat timing files (17:02 to 18:26, 12 threads):
+
+- Round 1 stopped with DRT-1231 on the same pin, in the same iteration, and
+  started again; the second start changed the same 1,054 cells, gave 14,326
+  nets to the router (the register's three other signal nets besides) and
+  ended its detailed route with 0 violations in the fifth iteration.
+- Round 2 changed 20 cells (the clock step's repeaters), gave 1,231 nets to
+  the router and ended with 0 violations, without a stop.
+
+The new check was seen to fail on a bad input: a slice ECO run from e2e with
+the route cut after two iterations (``DETAILED_ROUTE_END_ITERATION=1``)
+ended its first round with FLW-0977 on 1,245 violations. ``eco_round.sh``
+was run on stand-in commands: one that fails without naming a cell ends at
+once with its status, one that names a cell twice and then passes is
+started three times and passes, and one that always names a cell fails on
+its fourth start.
+
+Sign-off of that first ECO run was run as a probe, ``signoff run
+signoff/qcu_top.toml`` with the settings of ``make signoff`` and a folder of
+its own (10 jobs, 18:26 on). Electrical passed: the split mended the scan
+enable nets that had failed it on the earlier machine. So did lock,
+placement, size, structure, grid, design, parasitics, equiv, corners,
+crossings, bench, coverage, macros, power, gatesim, rtl, routing, ir, lvs,
+clocks, exceptions, constrained, sdc and mutants. Slack failed on one hold
+path in both modes at FF, ``scan_in[0]`` to
+``u_reset.u_core_sync.stage1$_DFF_P_/SI``, by 1.2 ps (setup passed).
+DRC passed too (the deck on 154 of the die's 770 windows, as the command
+draws them), and so did levels and goals. Record failed, as it must for a
+run without ``--record``: its setup slack, +2.7 ps, is not within 2% of the
+period of the +36.5 ps of top r6eco5, the set of record. The verdict was
+SIGNOFF FAIL on slack and record, with 28 checks passed.
+
+Flat timing after it (``make flat-timing`` and ``make clock-insertion``, as
+``make signoff`` runs them before the second ECO run) read functional setup
++2.7 ps, hold +15.8 ps at SS and -4.9 ps at FF on 166 endpoints (-5.5 ps on
+167 in shift mode; the earlier first ECO run, without the split and the
+clean route, left -6.7 ps on 579), and clock insertion 494.1 to 598.6 ps
+with 104.5 ps of skew at SS, 307.0 to 387.5 ps with 80.5 ps at FF. The
+second ECO run was then started by the same make call as ``make signoff``
+makes (10 threads, from 18:39): its first round changed 44 cells and gave
+2,215 nets to the router. Its first round routed with no violation and no
+stop (0 violations in the fifth iteration); its clock step moved branch pads
+and repeated one clock net, and its hold step left the 1,311 flat hold
+endpoints to the next flat run, since the clock moved. Its second round
+found no slack, slew or capacitance miss and left the database as it stood;
+the run ended at 19:25. The third ECO run, the top's sign-off and the
+project's checks did not run. The partitions' ECO runs were not made again
+with ``f3a06e0``, whose ECO script is one of their inputs; the next ``make
+signoff`` on this build folder runs them again.

@@ -21,8 +21,12 @@ by stage. `make signoff` with the final scripts has not yet run to its
 end: from an empty build folder it takes both partitions to `SIGNOFF PASS`
 and the top through its first ECO run, whose sign-off then failed only its
 slew check, on a scan enable net that the ECO's slew step could not mend.
-`e13538f` lets that step split such a net, and the call was started again
-on it; it had not ended at this commit (see Building and Open).
+`e13538f` lets that step split such a net, and `f3a06e0` starts an ECO
+round again in a new process when the router stops on a pin without an
+access point. With both, the top's first ECO run routes clean and its
+sign-off passes every check that ended but slack, on one hold path 1.2 ps
+short at FF; the later ECO runs and the top's sign-off had not run at this
+commit (see Building and Open).
 
 ## RTL freeze
 
@@ -149,15 +153,31 @@ were started as probes. `e13538f` makes the ECO's slew
 step split a net that its largest driver leaves over the limit, and the
 same call was started again on it in the same build folder: the layouts
 were taken by their keys, and the partitions' ECO runs ran again, since the
-ECO script is one of their inputs. At this commit
-its partitions' ECO runs were `SIGNOFF PASS` again with the same figures
-(slice setup +24.1 ps, hold +9.4 ps; hub +34.2 ps, +9.0 ps), and the top's
-first ECO run was routing its first round, in whose slew step the top's
-other scan enable net `net7366` had 55 of its 76 loads put behind a
-repeater (its `BUFx24` driver still left 339.3 ps). The second and third
-ECO runs, the top's sign-off and the project's checks had not started.
-Every step before them is keyed, so the same call on the same build folder
-goes on from there.
+ECO script is one of their inputs. Their ECO runs were `SIGNOFF PASS`
+again with the same figures (slice setup +24.1 ps, hold +9.4 ps; hub
++34.2 ps, +9.0 ps); the top's first ECO run was still routing when that
+machine was replaced too.
+
+On a third machine `make signoff RUN=e2e NUM_CORES=12` ran from a clean
+clone of `e4fbc7f` with an empty build folder ([Rebuild](runs/rebuild.rst),
+section "make signoff on a third machine: the router's stop in the top's
+ECO"). It repeated the earlier figures up to the top's first ECO run, whose
+detailed route stopped with DRT-1231 (a register's scan enable pin with no
+access point, next to no changed cell). The old retry, a second detailed
+route in the same process, kept 466 violations through 60 iterations and
+the round wrote its database with them; the call was stopped there.
+`f3a06e0` starts such a round again in a new process from its unchanged
+input and ends a round whose route leaves violations. The first ECO run made
+again with it by the same make call stopped once on the same pin, started
+again and routed both rounds with no violation. Its sign-off, run beside as
+a probe, passed electrical (the split mended the scan enable nets), routing,
+lvs, ir, clocks and every other check that had ended, and failed slack on
+one hold path, `scan_in[0]` to a reset synchronizer's `SI`, by 1.2 ps at FF,
+which the later ECO runs are there to repair. The second ECO run, made
+after it by the same make call, routed with no violation and no stop; the
+third, the top's sign-off and the project's checks did not run at this
+commit, so `make signoff` has still not run to its end with the final
+scripts.
 
 ## Documents
 
@@ -197,9 +217,16 @@ The record of this pass is [Closing the open checks](runs/closure.rst).
   the final scripts had not ended at this commit (see Building).
 - The ECO's slew step splits a net only on the evidence of the run before
   it: a net that the last ECO round routes over the limit is seen by
-  sign-off alone. The split was tried on one net of the top's first ECO run
-  (e2eeco at `2d50913`), by placing the repeater, and not yet through a
-  routed ECO run to sign-off.
+  sign-off alone. The split has been through one routed ECO run (the top's
+  e2eeco at `f3a06e0`), whose sign-off passed electrical; the loads that it
+  moves are then logged once more each by the sizing loop, as "from 66.3 to
+  66.3 ps", which is noise.
+- The router's DRT-1231 stop (a pin with no access point inside a worker's
+  box) was not explained: it struck a register next to no changed cell, in
+  both rounds of the top's first ECO run before `f3a06e0`. A round that
+  stops is started again with that cell's signal nets routed again; a stop
+  that comes back on the same pin would repeat each start and fail the round
+  after the fourth.
 - The ECO's `repair_design` stops on RSZ-0074 (net `net6815`, whose global
   route reaches one of its 37 pins) in every round of the top's ECO runs,
   and is logged as a warning. After it the ECO's own slew report named no
