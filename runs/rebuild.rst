@@ -722,7 +722,11 @@ stop (0 violations in the fifth iteration); its clock step moved branch pads
 and repeated one clock net, and its hold step left the 1,311 flat hold
 endpoints to the next flat run, since the clock moved. Its second round
 found no slack, slew or capacitance miss and left the database as it stood;
-the run ended at 19:25. The third ECO run, the top's sign-off and the
-project's checks did not run. The partitions' ECO runs were not made again
+the run ended at 19:25. Flat timing after it read functional setup
++24.4 ps, hold +18.3 ps at SS and -2.8 ps at FF on 21 endpoints (the same
+in shift mode), which the third ECO run takes as its hold list, and
+functional clock insertion 494.2 to 594.9 ps with 100.7 ps of skew at SS,
+0.7 ps over the target, and 307.1 to 384.0 ps with 76.9 ps at FF. The third
+ECO run, the top's sign-off and the project's checks did not run. The partitions' ECO runs were not made again
 with ``f3a06e0``, whose ECO script is one of their inputs; the next ``make
 signoff`` on this build folder runs them again.

@@ -174,8 +174,9 @@ a probe, passed electrical (the split mended the scan enable nets), routing,
 lvs, ir, clocks and every other check that had ended, and failed slack on
 one hold path, `scan_in[0]` to a reset synchronizer's `SI`, by 1.2 ps at FF,
 which the later ECO runs are there to repair. The second ECO run, made
-after it by the same make call, routed with no violation and no stop; the
-third, the top's sign-off and the project's checks did not run at this
+after it by the same make call, routed with no violation and no stop, and
+left flat timing at setup +24.4 ps and hold -2.8 ps at FF on 21 endpoints,
+with 100.7 ps of clock skew at SS; the third, the top's sign-off and the project's checks did not run at this
 commit, so `make signoff` has still not run to its end with the final
 scripts.
 
