@@ -24,8 +24,8 @@ slew check, on a scan enable net that the ECO's slew step could not mend.
 `e13538f` lets that step split such a net, and `f3a06e0` starts an ECO
 round again in a new process when the router stops on a pin without an
 access point. With both, the top's first ECO run routes clean and its
-sign-off passes every check that ended but slack, on one hold path 1.2 ps
-short at FF; the later ECO runs and the top's sign-off had not run at this
+sign-off passes every check but slack, on one hold path 1.2 ps short at FF,
+and record, which compares with the set of record; the later ECO runs and the top's sign-off had not run at this
 commit (see Building and Open).
 
 ## RTL freeze
@@ -164,21 +164,22 @@ section "make signoff on a third machine: the router's stop in the top's
 ECO"). It repeated the earlier figures up to the top's first ECO run, whose
 detailed route stopped with DRT-1231 (a register's scan enable pin with no
 access point, next to no changed cell). The old retry, a second detailed
-route in the same process, kept 466 violations through 60 iterations and
-the round wrote its database with them; the call was stopped there.
-`f3a06e0` starts such a round again in a new process from its unchanged
-input and ends a round whose route leaves violations. The first ECO run made
-again with it by the same make call stopped once on the same pin, started
-again and routed both rounds with no violation. Its sign-off, run beside as
-a probe, passed electrical (the split mended the scan enable nets), routing,
-lvs, ir, clocks and every other check that had ended, and failed slack on
-one hold path, `scan_in[0]` to a reset synchronizer's `SI`, by 1.2 ps at FF,
-which the later ECO runs are there to repair. The second ECO run, made
-after it by the same make call, routed with no violation and no stop, and
-left flat timing at setup +24.4 ps and hold -2.8 ps at FF on 21 endpoints,
-with 100.7 ps of clock skew at SS; the third, the top's sign-off and the project's checks did not run at this
-commit, so `make signoff` has still not run to its end with the final
-scripts.
+route in the same process, kept 466 violations through 60 iterations and the
+round wrote its database with them; the call was stopped there. `f3a06e0`
+starts such a round again in a new process from its unchanged input and ends
+a round whose route leaves violations. The first ECO run made again with it
+by the same make call stopped once on the same pin, started again and routed
+both rounds with no violation. Its sign-off, run as a probe, passed
+electrical (the split mended the scan enable nets), drc, routing, lvs, ir,
+clocks and 22 more checks; it failed slack on one hold path, `scan_in[0]` to
+a reset synchronizer's `SI`, by 1.2 ps at FF, and record, as a run without
+`--record` must (setup +2.7 ps against the set of record's +36.5 ps). The
+hold path is what the later ECO runs are there to repair. The second ECO
+run, made after it by the same make call, routed with no violation and no
+stop, and left flat timing at setup +24.4 ps and hold -2.8 ps at FF on 21
+endpoints, with 100.7 ps of clock skew at SS; the third, the top's sign-off
+and the project's checks did not run at this commit, so `make signoff` has
+still not run to its end with the final scripts.
 
 ## Documents
 
