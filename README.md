@@ -16,17 +16,17 @@ that held the earlier signed-off set (slice and hub pass3ecoc, top
 pass4ecod) was replaced ([Rebuild](runs/rebuild.rst)). Flat timing across
 the levels passes setup and hold in both modes, and clock insertion through
 both levels meets its targets: 509.1 to 592.1 ps with 83.0 ps of skew at SS,
-320.4 to 381.2 ps with 60.8 ps at FF. The runs of record were reached stage by stage. `make signoff` with the
-final scripts has not yet run to its end: from an empty build folder it
-takes both partitions to `SIGNOFF PASS` and the top through its first ECO
-run, whose sign-off then failed only its slew check, on a scan enable net
-that the ECO's slew step could not mend. `e13538f` lets that step split such
-a net, and `f3a06e0` starts an ECO round again in a new process when the
-router stops on a pin without an access point. With both, the top's first
-ECO run routes clean and its sign-off passes every check but slack, on one
-hold path 1.2 ps short at FF, and record, which compares with the set of
-record; the later ECO runs and the top's sign-off had not run at this commit
-(see Building and Open).
+320.4 to 381.2 ps with 60.8 ps at FF. The runs of record were reached stage
+by stage. `make signoff` with the final scripts has not yet run to its end:
+from an empty build folder it takes both partitions to `SIGNOFF PASS` and
+the top through its first ECO run, whose sign-off then failed only its slew
+check, on a scan enable net that the ECO's slew step could not mend.
+`e13538f` lets that step split such a net, and `f3a06e0` starts an ECO round
+again in a new process when the router stops on a pin without an access
+point. With both, the top's first ECO run routes clean and its sign-off
+passes every check but slack, on one hold path 1.2 ps short at FF, and
+record, which compares with the set of record; the later ECO runs and the
+top's sign-off had not run at this commit (see Building and Open).
 
 ## RTL freeze
 
