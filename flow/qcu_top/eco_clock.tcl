@@ -30,8 +30,9 @@
 #   within half a pad of the middle of the partitions' window at SS, and
 #   each leaf of the free registers that still lies more than a pad short of
 #   it gets pads of its own. A branch behind a net that the same round
-#   repeats waits for the next flat run. Without the file this step is left
-#   out, and the ECO's log says so.
+#   repeats waits for the next flat run, and so does each leaf below that
+#   net; the branch's other leaves are padded. Without the file this step is
+#   left out, and the ECO's log says so.
 # - the leaf buffer of merge buffer 3's control registers sits 26 to 33 um
 #   from 13 of its 30 registers, and its wire there runs on M2 and M3. Those
 #   pins reached 67.2 ps at TT against 60, however large the driver (BUFx24)
@@ -198,6 +199,7 @@ proc eco_clock_balance_plan {block path} {
   set leaf_sum [dict create]
   set leaf_branch [dict create]
   set behind [dict create]
+  set leaf_behind [dict create]
   set outside 0
   foreach entry $top {
     lassign $entry pin_name arrival
@@ -215,6 +217,7 @@ proc eco_clock_balance_plan {block path} {
     dict set leaf_branch $leaf $branch
     if {$repeated} {
       dict set behind $branch 1
+      dict set leaf_behind $leaf 1
     }
   }
   utl::info FLW 961 [format "eco: partitions' window %.1f to %.1f ps at SS, target %.1f ps; %d top sinks in %d branches, %d outside them" \
@@ -252,9 +255,15 @@ proc eco_clock_balance_plan {block path} {
   }
 
   # leaves of the free registers, which spread over whole pads
+  # a leaf waits only if a repeated net lies above it: a repeat moves the
+  # sinks below the repeated driver, not the rest of its branch. in run
+  # e2eecoeco2 the whole free branch waited behind one repeated net, and two
+  # leaves on the other half of its tree, which the first ECO run's upsized
+  # driver had made early, stayed 48 ps short of the target at 496.6 ps (the
+  # earliest sinks of all levels, 100.7 ps of skew).
   dict for {leaf arrivals} $leaf_sum {
     set branch [dict get $leaf_branch $leaf]
-    if {![string match clktrunk_free* $branch] || [dict exists $behind $branch] || $leaf eq $branch} {
+    if {![string match clktrunk_free* $branch] || [dict exists $leaf_behind $leaf] || $leaf eq $branch} {
       continue
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [dict get $shift $branch]}]
