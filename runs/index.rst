@@ -582,6 +582,60 @@ are empty where the run stopped before the stage that measures them.
      -
      -
      - :doc:`rebuild`
+   * - slice e2eeco, final call
+     - ``d026c1c``
+     - slice
+     - routed ECO from e2e by ``make signoff``, made again since ``f3a06e0``
+       changed its ECO script, 6 threads; SIGNOFF PASS with the same figures
+     - +24.1 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 4,191.5
+     - :doc:`rebuild`
+   * - hub e2eeco, final call
+     - ``d026c1c``
+     - hub
+     - routed ECO from e2e by ``make signoff``, nothing to repair; SIGNOFF
+       PASS with the same figures
+     - +34.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 994.6
+     - :doc:`rebuild`
+   * - top e2eecoeco2, final call
+     - ``d026c1c``
+     - top
+     - second ECO run of ``make signoff``, with two pads ahead of each of
+       two early leaves of the free registers; skew at SS 84.5 ps (100.7
+       in the previous call)
+     - flat +27.3
+     - 0
+     - flat -2.8 at FF (21 endpoints left to the next run)
+     - 0
+     - 0
+     -
+     -
+     - :doc:`rebuild`
+   * - top e2eecoeco2eco3
+     - ``d026c1c``
+     - top
+     - third ECO run of ``make signoff``, 593 delay cells on the flat hold
+       list; SIGNOFF PASS; flat setup +27.6, flat hold +3.0 at FF, skew
+       84.9 at SS
+     - +29.3 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 5,021.5
+     - :doc:`rebuild`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -730,3 +730,108 @@ functional clock insertion 494.2 to 594.9 ps with 100.7 ps of skew at SS,
 ECO run, the top's sign-off and the project's checks did not run. The partitions' ECO runs were not made again
 with ``f3a06e0``, whose ECO script is one of their inputs; the next ``make
 signoff`` on this build folder runs them again.
+
+``make signoff`` to its end on the same build folder
+----------------------------------------------------
+
+The third machine kept its build folder. ``make signoff RUN=e2e
+NUM_CORES=12`` ran again in the same clone and build folder, from 19:58 UTC
+(26 December), on ``f0ba10f``. At about 20:10, before any step that reads it had
+started, the clone was brought to ``d026c1c``, which changes only the top's
+ECO clock step (``flow/qcu_top/eco_clock.tcl``, below); no running step and
+no step that had ended reads that file, and the call's own script
+(``scripts/signoff.sh``) and the Makefile are the same in both commits. Every
+step therefore ran on the content of ``d026c1c``.
+
+The change. In the previous call's second ECO run (e2eecoeco2, above) the
+clock step repeated one clock net on one half of the free registers' tree
+(``eco_clock_repeat_1``), and the whole free branch waited for the next
+flat run. Nothing then moved two leaves on the other half,
+``clkbuf_leaf_10`` and ``clkbuf_leaf_14``, whose driver the first ECO run had
+sized up from ``BUFx8`` to ``BUFx16f``: their 40 registers were the
+earliest sinks through both levels at 494.2 to 499.7 ps, 48 ps short of the
+target, and the skew was 100.7 ps at SS. The third ECO run takes no clock
+arrivals, so nothing would have moved them. With ``d026c1c`` a free leaf
+waits only if a repeated net lies above it. A plan-only session on the
+first ECO run's database with the flat arrivals after it listed two pads
+ahead of each of those leaves and the same 13 other changes as before; the
+first ECO run's plan is the same as before, since its free branch did not
+wait. Setup slack from those 40 registers was at least +136.5 ps in the
+top's own timer on e2eecoeco2, so 60 ps of later launch leaves it positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ran
+     - result
+   * - ``slice_layout``, ``hub_layout``, ``top_layout``
+     - kept by their keys
+     - pass
+   * - ``slice_eco``, ``hub_eco`` (again: ``f3a06e0`` changed their ECO
+       script)
+     - 19:58 to 20:58 and 20:01; 6 and 3 threads
+     - pass
+   * - ``signoff_slice``, ``signoff_hub`` (e2eeco)
+     - to 21:18 and 21:08, 3 threads each
+     - **SIGNOFF PASS** both, with the earlier figures: slice setup
+       +24.1 ps, hold +9.4 ps; hub +34.2 ps and +9.0 ps
+   * - flat timing before ``top_eco``
+     - to 21:14
+     - as before: functional setup +30.4 ps, hold -12.9 ps at FF on 473
+       endpoints, insertion 507.9 to 679.2 ps at SS
+   * - ``top_eco`` (e2eeco)
+     - 21:14 to 22:27, 12 threads
+     - pass; as the same run made by hand with ``f3a06e0``: round 1 stopped
+       once with DRT-1231 on the same pin, started again and routed with 0
+       violations; round 2 routed clean
+   * - flat timing before ``top_eco2``
+     - to 22:42
+     - as before: setup +2.7 ps, hold -4.9 ps at FF on 166 endpoints,
+       insertion 494.1 to 598.6 ps with 104.5 ps of skew at SS
+   * - ``top_eco2`` (e2eecoeco2)
+     - 22:42 to 23:13
+     - pass; 15 clock changes, the 13 of before and 2 pads each ahead of
+       ``clkbuf_leaf_10`` and ``clkbuf_leaf_14``; 58 cells changed, 2,832
+       nets routed again with 0 violations; round 2 found nothing to repair
+   * - flat timing before ``top_eco3``
+     - to 23:27
+     - functional setup +27.3 ps, hold +18.3 ps at SS and -2.8 ps at FF on
+       21 endpoints; insertion 508.3 to 592.8 ps with **84.5 ps** of skew at
+       SS (was 100.7), 319.9 to 383.9 ps with 64.0 ps at FF
+   * - ``top_eco3`` (e2eecoeco2eco3)
+     - 23:27 to 00:30
+     - pass; no clock arrivals given and no clock change; round 1 put 593
+       delay cells on the 1,212 top-level endpoints of the flat hold lists
+       (those within 10 ps at either corner, 21 of them short at FF) and
+       routed 7,774 nets with 0 violations; round 2 changed 1 cell and routed 153
+       nets with 0 violations
+   * - ``flat_timing``, ``clock_insertion`` (e2eecoeco2eco3)
+     - beside ``signoff_top``, to 00:53
+     - pass: functional setup +27.6 ps, hold +26.3 ps at SS and +3.0 ps at
+       FF (shift mode the same for hold, setup +376.8 ps); insertion 508.3
+       to 593.2 ps with 84.9 ps of skew at SS, 319.8 to 383.9 ps with
+       64.1 ps at FF, in both modes
+   * - ``vt``, ``channels``, ``slice_routed``, ``hub_routed``,
+       ``four_state``, ``scan_top``
+     - beside ``signoff_top``, to 00:58
+     - pass: SLVT slice 0.11%, hub 0.62%, top 1.13%; channels 11.664 um
+       between the slices of a row, 4.020 and 4.080 um beside the hub;
+       the nine chains of the top shifted
+   * - ``signoff_top`` (e2eecoeco2eco3, ``--record``)
+     - 00:30 to 01:06, 12 jobs
+     - **SIGNOFF PASS**, 29 checks passed: setup +29.3 ps at SS, hold
+       +11.5 ps at FF, drc 0 (the deck on 154 of the die's 770 windows, as
+       the command draws them), lvs, electrical, clocks, ir 2.07% on the
+       worse rail; cell area 5,021.5 um2, 30,864 placed cells
+
+The call ended at 01:06 with 19 steps passed and none failed. Every level
+is ``SIGNOFF PASS`` with ``--record``, so the clone's ``runs/signoff.csv``,
+copied here, makes slice and hub e2eeco and top e2eecoeco2eco3 the set of
+record. The pictures ``qcu_slice_route.png``, ``qcu_hub_route.png``,
+``qcu_top_route.png`` and ``qcu_top_small.png`` are of these runs
+(``flow/save_image.tcl`` and ``flow/qcu_top/image.tcl`` on their final
+databases, scaled with ImageMagick). Against the set of record before (top
+r6eco5) the top's setup slack is 7.2 ps less and its hold slack 1.4 ps
+more; flat setup is 4.0 ps less, flat hold at FF 6.1 ps less, and the skew
+through both levels 1.9 ps more at SS.
