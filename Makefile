@@ -178,6 +178,7 @@ include flow/qcu_top/rules.mk
 include tests/sim.mk
 include scripts/level_checks.mk
 include scripts/flat.mk
+include eco/eco.mk
 
 # continuous integration
 .PHONY: ci images signoff

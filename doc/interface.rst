@@ -247,15 +247,21 @@ Compaction
 
 Every quad asks for a *lane request mask* of four bits. If the quad keeps its
 helper lanes, the mask is ``4'b1111``. Otherwise bit p is 1 when pixel p is
-covered. A quad keeps its helper lanes when its primitive's ``derivative``
-flag is 1. The number of lanes that a quad asks for is the population count of
-its mask, 1 to 4. A quad with no covered sample never reaches a slice.
+covered. A quad keeps its helper lanes when its primitive's ``derivative`` flag
+is 1 or its own ``sample_rate`` flag is 1. This is the rule after the late
+change that the Specification describes (section Late change). In the closed
+design a quad keeps its helper lanes only when its primitive's ``derivative``
+flag is 1, and a sample-rate quad asks for its covered pixels alone. The number
+of lanes that a quad asks for is the population count of its mask, 1 to 4. A
+quad with no covered sample never reaches a slice.
 
 A warp holds consecutive quads of one slice, in the order in which the slice
 received them, all with the same ``program``. Lanes are assigned in that order
 and, within a quad, in pixel order 0 to 3. Lane l is therefore the l-th
 requested pixel of the warp, counted from zero. A pixel that is requested but
-not covered is a helper lane. ``lane_count`` is the sum of the requests.
+not covered is a helper lane, with ``helper`` = 1 and ``samples`` = 0 in its
+lane field, whichever flag made the quad keep it. ``lane_count`` is the sum of
+the requests.
 
 A quad is never split between warps.
 
@@ -276,6 +282,20 @@ issues its warp when all of the following hold:
 
 The age limit guarantees that every quad is issued. With an age limit of 0 a
 warp is issued as soon as its first quad is in the window.
+
+After the late change a sample-rate quad asks for four lanes, as a fully
+covered quad does, and the issue rule treats the two alike. The quad joins
+the window only while four lanes are free. Otherwise it does not fit, which
+closes the warp in the window, and the quad becomes the first quad of the
+next warp. Four such quads use all 16 lanes, which closes their warp once
+the fourth has joined, unless the age limit or another cause has closed it
+earlier. The age limit still counts from the first quad in the window,
+whatever lanes its quads take. The same quads then need more warps, but no
+quad is split, skipped or moved, so the descriptors still carry the quads in
+the order in which the slice received them. Write-back still drops the helper
+lanes, so an output quad carries data for its covered pixels alone, and the
+blender still receives the quads in the order in which the rasterizer sent
+them.
 
 Warp ids are taken lowest free id first. An id is free from reset and from
 the cycle after write-back has accepted the warp's beat 1, until it is taken
