@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000                  # twice the estimate of 18,000 cells for one hub
+cells = 8400                   # twice the corrected estimate of about 4,200 cells for one hub
 
 [limits]
 ir_drop_pct = 0.5              # the partition's share of the 3% per rail; the top keeps 2.5%
@@ -23,3 +23,7 @@ uncertainty_ns = [0.010, 0.030]
 
 [power]
 macro_mw.fakeram_256x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"        # outline at the specification's 56% utilization of the frozen hub's routed cells, taps and macros (about 1,710 um2)
+max = 3320

@@ -27,3 +27,7 @@ macro_mw.fakeregfile_64x64 = 1.2
 [[goal]]
 figure = "bench_max_writeback_cycles"   # last return beat at the slice port to the first quad at its output, no backpressure
 max = 5
+
+[[goal]]
+figure = "die_area_um2"        # outline at the specification's 54% utilization of the frozen slice's routed cells, taps and macros (about 5,630 um2)
+max = 10950

@@ -81,3 +81,7 @@ min = 0.99
 [[goal]]
 figure = "bench_quad_out_rate" # quads sent to the blender per cycle, sustained workload
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"        # 1.6:1 die around four slices and the hub at their utilization outlines, 12 um between the slices of a row
+max = 69700
