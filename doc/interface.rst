@@ -194,7 +194,9 @@ to ``48 + 24*l``. Lanes at and above ``lane_count`` are all zero.
      - the pixel's four coverage bits
    * - 6
      - ``helper``
-     - the pixel is not covered and is shaded only for derivatives
+     - the pixel is not covered, and is shaded only because its quad keeps
+       its helper lanes (``derivative``, and after the late change also
+       ``sample_rate``). Write-back drops its result
    * - 7
      - ``sample_rate``
      - the quad's sample-rate flag

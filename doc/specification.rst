@@ -607,9 +607,10 @@ Special cases
 
 A quad with no covered sample asks for no lane, so it would never reach its
 reorder slot, and the in-order read would wait for it forever. The same holds
-for a derivative quad with no coverage, whose lanes would all be helpers. The
-hub drops such a quad before it takes a slot and counts it in
-``QUADS_DROPPED``.
+for a quad with no coverage that keeps its helper lanes, for derivatives or
+for sample-rate shading, whose lanes would all be helpers. The hub drops every
+quad with no covered sample on its coverage alone, before it reads the
+primitive table or takes a slot, and counts it in ``QUADS_DROPPED``.
 
 The age limit guarantees progress. The reorder buffer bounds the quads in
 flight to 128, so a quad left in a window would stall the whole unit. A warp
@@ -634,21 +635,66 @@ Late change
 -----------
 
 Quads flagged for sample-rate shading must keep their helper lanes, as
-derivative quads do. The keep-helpers term, computed when a quad enters the
-window, becomes ``derivative`` OR ``sample_rate``. With the change, the rule
-in the Interface chapter (section Compaction) becomes: a quad keeps its helper
-lanes when its primitive's ``derivative`` flag is 1 or its own
-``sample_rate`` flag is 1. Nothing else at the ports changes.
+derivative quads do. The keep-helpers term becomes ``derivative`` OR
+``sample_rate``. ``derivative`` comes from the quad's primitive record through
+the hub (bit 48 of ``in_quad``), and ``sample_rate`` is the quad's own header
+flag (bit 49). The rule as seen at the ports is given in the Interface chapter
+(section Compaction). Nothing else at the ports changes.
 
-The flag already reaches the slice in ``in_quad``, is stored in each window
-entry, is sent in each lane of the descriptor and is written into the spare
-bit of the lane map, so the change needs no new storage or wiring across the
-slice. Sample-rate quads then take four lanes each, like full quads, and the
-slice still carries one quad a cycle.
+The slice forms the lane request mask and its lane count once, as the quad
+moves from the head of the input queue into the window input register, and
+the same mask serves the fit check, the lane offset and the lane assignment.
+A term formed later, at insertion, would let a one-pixel sample-rate quad join
+a window that already holds 13 lanes on its old request of one lane, and the
+warp would reach 17 lanes.
 
-The change is made as an RTL patch applied to a copy of the slice's RTL. The
-copy is synthesized, and a scripted ECO stage copies the changed logic into
-the closed slice's database. The outline, the pins, the hub and the top stay
-as they are. The ECO must touch fewer than 3% of the slice's instances,
-which is about 660 if the closed slice holds 22,000. The term itself is a few
-gates.
+A sample-rate quad with one covered pixel therefore takes four lanes. The
+covered pixel's lane has helper 0 and the pixel's coverage bits, and the other
+three lanes have helper 1 and samples zero. All four carry ``sample_rate`` 1.
+Write-back drops the helper lanes by their helper bit, so the output quad does
+not change. A quad with both flags set is shaded as before. The flag is stored
+in each window entry, sent in each lane of the descriptor and written into the
+spare bit of the lane map as before, so the change needs no new storage or
+wiring across the slice. Write-back does not use that bit.
+
+Sample-rate quads take four lanes, like full quads. A stream of one program
+still carries one quad a cycle per slice, but a warp that a program change
+closes early leaves no sparse quads to catch up with. The reference model
+gives these rates at depth 8 for the one-slice burst of the Verification
+chapter, with the sample-rate flag drawn once for each run of one program.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs that are sample-rate
+     - burst rate
+   * - none
+     - 0.905
+   * - 10%
+     - 0.899
+   * - 50%
+     - 0.874
+   * - all
+     - 0.848
+
+With every run sample-rate the rate equals that of full quads, 75 quads in 88
+cycles over runs of 3 to 12 quads. The sustained workload of the Verification
+chapter, in which 10% of primitives are sample-rate shaded, is held to the
+targets of section Throughput on the changed slice.
+
+The change is made as patches to copies of the slice's RTL, the reference
+model and the benches, whose request rule and generated case files change with
+it. The frozen design keeps its own, so that the closed database can still be
+rebuilt and checked. The patched copy is synthesized, and the ECO is the
+logical difference between the closed slice's netlist and the synthesized
+copy, which is an OR gate on the keep-helpers net and any sizing around it.
+The window unit is not replaced as a whole, because its entry and input
+registers alone come to about 2% of the slice. The changed layout is checked
+for equivalence with the patched RTL. The ECO must touch fewer than 3% of the
+standard cells of the closed slice's routed database, fill, tap and decap
+cells not counted. A cell is touched when it is added, removed, resized or
+moved.
+
+The outline, the pins and the databases of the hub and the top stay as they
+are. Flat timing, the top's IR drop with the changed slice's power, DRC, LVS
+and the top bench are run again with the changed slice's views.
