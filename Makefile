@@ -37,7 +37,7 @@ key = mkdir -p $(dir $@) && { sha256sum $(1) | cut -d' ' -f1 && echo '$(2)'; } |
   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FLOW_SHARED_FLOORPLAN := flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-FLOW_SHARED_PLACE := flow/scan_stitch.tcl flow/place_post.tcl
+FLOW_SHARED_PLACE := flow/scan_stitch.tcl flow/place_post.tcl flow/spares.tcl
 FLOW_SHARED_CTS := flow/clock_pre.tcl flow/clock_post.tcl
 
 # the routed ECO's clock step of each partition (flow/eco_timing.tcl). It is
@@ -68,7 +68,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/floorplan.key
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-floorplan
 
 $$($(1)_DIR)/place.key: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	@$$(call key,$$($(1)_DIR)/floorplan.key $(FLOW_SHARED_PLACE),)
+	@$$(call key,$$($(1)_DIR)/floorplan.key $(FLOW_SHARED_PLACE) $$(wildcard flow/$(1)/place.tcl),)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/place.key
 	$(call orfs,$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" do-place

@@ -153,6 +153,9 @@ if {[info exists ::env(QCU_LEVEL_BALANCE_TCL)]} {
   source $::env(QCU_LEVEL_BALANCE_TCL)
 }
 
+# scan chains by leaf
+source flow/scan_stitch.tcl
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(QCU_SDC)

@@ -24,9 +24,14 @@ source $::env(QCU_SDC)
 # the delay cells serve hold repair only. repair_design of run pass4ecoc,
 # free to use them, drove 70 um of wire with an HB1xp67 as a repeater, which
 # then reached 320.5 ps of slew at sign-off against 320.
+# a partition sets its own hold margin (QCU_ECO_HOLD_MARGIN), the top keeps 10 ps
+set ::eco_hold_margin 10
+if {[info exists ::env(QCU_ECO_HOLD_MARGIN)]} {
+  set ::eco_hold_margin $::env(QCU_ECO_HOLD_MARGIN)
+}
 proc eco_hold_repair {} {
   unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
-  eco_try repair_timing -hold -hold_margin 10
+  eco_try repair_timing -hold -hold_margin $::eco_hold_margin
   set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 }
 # a repair that stops on one net leaves the rest of the ECO to run, with a
@@ -378,14 +383,14 @@ foreach entry [eco_violators $block -max_capacitance] {
 # a delay cell ahead of it, sized to the shortfall, where its setup slack
 # allows.
 sta::redirect_string_begin
-report_checks -path_delay min -format end -slack_max 10 -group_path_count 200 -endpoint_path_count 1
+report_checks -path_delay min -format end -slack_max $::eco_hold_margin -group_path_count 200 -endpoint_path_count 1
 set misses [sta::redirect_string_end]
 foreach line [split $misses "\n"] {
   if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-?[0-9.]+)} $line -> pin_name slack]} {
     continue
   }
   set pin [sta::find_pin $pin_name]
-  set shortfall [expr {10.0 - $slack}]
+  set shortfall [expr {$::eco_hold_margin - $slack}]
   set cell [expr {$shortfall <= 12 ? "HB1xp67" : $shortfall <= 22 ? "HB2xp67" : $shortfall <= 28 ? "HB3xp67" : "HB4xp67"}]
   if {[get_property $pin slack_max] < 3.0 * $shortfall + 20.0} {
     utl::warn FLW 935 [format "eco: %s is %.1f ps short of hold, and its setup slack is too small for a delay cell" $pin_name $shortfall]

@@ -1,10 +1,14 @@
 # scan chain stitching
 # flops are sorted by the clock net that reaches them and then by place, and
 # the list is cut into chains of equal length, so that a chain crosses from one
-# clock branch to another only a few times and shift hold stays cheap. within
-# a chain the flops of each clock net are visited in columns 10 um wide,
-# alternately south and north. ties are broken by name, so a given placement
-# always gives the same chains.
+# clock net to another only a few times. within a chain the clock nets are
+# visited in columns 20 um wide by their mean place, and the flops of each net
+# in columns 10 um wide, alternately south and north. ties are broken by name,
+# so a given placement always gives the same chains.
+# the chains are stitched once after global placement, by the gate nets, and
+# again by clock_post.tcl once the tree is built. only then are the clock nets
+# the leaves, and a shift path from a flop to the next one on its own leaf
+# needs no hold cell at the fast corner.
 set block [ord::get_db_block]
 set chain_count 8
 set column_width [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -74,14 +78,40 @@ if {$apb_chain && [llength $apb_flops] == 0} {
 
 # order by clock net, then column, then alternately up and down the column
 proc scan_order {flops column_width} {
+  array set count {}
+  array set x_sum {}
+  array set y_sum {}
+  foreach flop $flops {
+    lassign $flop clock_name x y
+    if {![info exists count($clock_name)]} {
+      set count($clock_name) 0
+      set x_sum($clock_name) 0.0
+      set y_sum($clock_name) 0.0
+    }
+    incr count($clock_name)
+    set x_sum($clock_name) [expr {$x_sum($clock_name) + $x}]
+    set y_sum($clock_name) [expr {$y_sum($clock_name) + $y}]
+  }
+  set ranks {}
+  foreach clock_name [array names count] {
+    set column [expr {int($x_sum($clock_name) / $count($clock_name) / (2 * $column_width))}]
+    set height [expr {$y_sum($clock_name) / $count($clock_name)}]
+    lappend ranks [list $clock_name $column [expr {$column % 2 ? -$height : $height}]]
+  }
+  set rank [dict create]
+  set index 0
+  foreach entry [lsort -integer -index 1 [lsort -real -index 2 [lsort -index 0 $ranks]]] {
+    dict set rank [lindex $entry 0] $index
+    incr index
+  }
   set ordered {}
   foreach flop $flops {
     lassign $flop clock_name x y name
     set column [expr {$x / $column_width}]
     set height [expr {$column % 2 ? -$y : $y}]
-    lappend ordered [list $clock_name $column $height $name [lindex $flop 4]]
+    lappend ordered [list [dict get $rank $clock_name] $column $height $name [lindex $flop 4]]
   }
-  return [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $ordered]]]]
+  return [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $ordered]]]]
 }
 set ordered [scan_order $flops $column_width]
 

@@ -16,8 +16,10 @@ set_propagated_clock [all_clocks]
 
 # clock port without a driving cell
 # write_timing_model counts the port's driving cell into every arc, which
-# would give the top about 25 ps of false hold margin. an ideal drive on the
-# clock port takes it out again.
+# would give the top about 30 ps of false hold margin and put the partition's
+# insertion that much late. the timer prefers a driving cell to a drive
+# resistance, so the constraints' BUFx2 is cleared before set_drive.
+sta::set_drive_cell_cmd NULL NULL [get_ports clk] NULL 0 0 NULL rise_fall min_max
 set_drive 0 [get_ports clk]
 set_clock_latency -source 0 [all_clocks]
 

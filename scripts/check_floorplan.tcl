@@ -3,8 +3,8 @@
 
 set targets {
   qcu_slice {
-    utilization_max 54.0
-    width_max 162.1
+    utilization 54.0
+    die_area_max 10950
     top_layer M6
     halo 1.0
     chains 8
@@ -26,8 +26,8 @@ set targets {
     }
   }
   qcu_hub {
-    utilization_max 56.0
-    width_max 62.3
+    utilization 56.0
+    die_area_max 3320
     top_layer M6
     halo 1.0
     chains 8
@@ -100,13 +100,18 @@ if {$setup_log ne ""} {
 }
 
 # outline and utilization
+# a routed partition must lie within half a point of its utilization, so
+# that neither too large nor too small an outline passes. a placed one is
+# only held under it, since the tree and hold repair are still to come.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-if {[um [$die dx]] > [dict get $target width_max] + 1e-6} {
-  miss "outline: width [um [$die dx]] um over [dict get $target width_max] um"
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {$die_area > [dict get $target die_area_max]} {
+  miss [format "outline: %.2f x %.2f um, %.1f um2 over %d um2" [um [$die dx]] [um [$die dy]] $die_area [dict get $target die_area_max]]
 } else {
-  pass "outline: [um [$die dx]] x [um [$die dy]] um"
+  pass [format "outline: %.2f x %.2f um, %.1f um2" [um [$die dx]] [um [$die dy]] $die_area]
 }
+set routed [expr {[info exists ::env(QCU_CHECK_STAGE)] && $::env(QCU_CHECK_STAGE) eq "routed"}]
 set used 0.0
 set macros {}
 set cells {}
@@ -127,8 +132,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-if {$utilization > [dict get $target utilization_max]} {
-  miss [format "utilization: %.1f%% over %.1f%%" $utilization [dict get $target utilization_max]]
+set goal [dict get $target utilization]
+if {$routed && abs($utilization - $goal) > 0.5} {
+  miss [format "utilization: %.1f%% of the core, outside %.1f%% to %.1f%%" $utilization [expr {$goal - 0.5}] [expr {$goal + 0.5}]]
+} elseif {!$routed && $utilization > $goal} {
+  miss [format "utilization: %.1f%% over %.1f%%" $utilization $goal]
 } else {
   pass [format "utilization: %.1f%% of the core" $utilization]
 }

@@ -35,7 +35,7 @@ check-channels:
 # the floorplan targets on the routed database
 routed_check = $(call orfs,$(1)) NUM_CORES=$(CHECK_CORES) \
   LOG_DIR=$(or $(CHECK_LOG_DIR),$(BUILD)/$(1)/$(RUN)/logs) \
-  RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check QCU_CHECK_DB=$(2) run
+  RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check QCU_CHECK_STAGE=routed QCU_CHECK_DB=$(2) run
 
 slice-check-routed:
 	$(call need,$(SLICE_ROUTED_DB))
@@ -44,3 +44,12 @@ slice-check-routed:
 hub-check-routed:
 	$(call need,$(HUB_ROUTED_DB))
 	$(call routed_check,qcu_hub,$(HUB_ROUTED_DB))
+
+# the table is written only once every hold cell has a class
+.PHONY: hold-classes
+hold-classes:
+	@test -n "$(HOLD_DB)" && test -n "$(HOLD_OUT)" || { echo "$@: FAIL HOLD_DB and HOLD_OUT must be given"; exit 1; }
+	$(call need,$(HOLD_DB))
+	rm -f $(HOLD_OUT)
+	QCU_HOLD_DB=$(HOLD_DB) QCU_HOLD_OUT=$(HOLD_OUT) QCU_HOLD_RUN="$(HOLD_RUN)" \
+	  openroad -exit -no_init -threads $(CHECK_CORES) scripts/hold_classes.tcl

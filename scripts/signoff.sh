@@ -55,7 +55,7 @@ finish() {
 # the partitions build side by side. each partition's routed run is followed
 # by its ECO run; the top is laid out meanwhile on the routed partitions'
 # views, and its ECO runs take the views of the partitions' ECO runs.
-eco=${run}eco
+eco=${run}-eco
 start slice_layout make RUN=$run NUM_CORES=$cores slice-views
 start hub_layout make RUN=$run NUM_CORES=$((cores / 2)) hub-views
 finish slice_layout hub_layout
@@ -80,16 +80,17 @@ start signoff_hub signoff run signoff/qcu_hub.toml -j $part_jobs -D run=$eco --r
 # first round repeats the slow clock nets and pads the branches not behind
 # them, the second pads those, and the third, given no clock arrivals, leaves
 # the branches as they are and takes the flat hold list.
-for round in eco eco2 eco3; do
+top_run=$top_build
+for round in eco1 eco2 eco3; do
   flat=$log/flat_before_$round
   make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat flat-timing > $flat.log 2>&1
   make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat clock-insertion >> $flat.log 2>&1
   arrivals=$PWD/$flat/clock_func.txt
   [ $round = eco3 ] && arrivals=
-  step top_$round make RUN=$eco TOP_CORES=$cores TOP_BUILD=${top_build}$round TOP_ECO_FROM=$top_build \
+  step top_$round make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_run-$round TOP_ECO_FROM=$top_build \
     PARTITION_RUN=$eco QCU_ECO_CLOCK_ARRIVALS=$arrivals \
     QCU_ECO_HOLD_ENDPOINTS="$PWD/$flat/hold_endpoints_func.txt $PWD/$flat/hold_endpoints_shift.txt" top-eco
-  top_build=${top_build}$round
+  top_build=$top_run-$round
 done
 top_results=$top_build/orfs/results/asap7/qcu_top/base
 finish signoff_slice signoff_hub

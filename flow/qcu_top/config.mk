@@ -71,7 +71,10 @@ export POST_CTS_TCL = flow/clock_post.tcl
 export QCU_LEVEL_BALANCE_TCL = flow/qcu_top/level_balance.tcl
 export QCU_PARTITION_LATENCY = qcu_slice $(shell cat $(dir $(SLICE_LEF))qcu_slice_latency.txt 2>/dev/null) \
   qcu_hub $(shell cat $(dir $(HUB_LEF))qcu_hub_latency.txt 2>/dev/null)
-export HOLD_SLACK_MARGIN = 15
+# a shift path to the next flop on the same leaf has about 11 ps of hold slack
+# at FF. paths across a partition edge are repaired again by the top's ECO
+# from flat timing, which the partitions' views cannot give.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 export QCU_SDC = constraints/qcu_top_func.sdc
 
