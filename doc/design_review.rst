@@ -243,13 +243,14 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 40 30 20
+   :widths: 5 7 30 22 16 20
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
+     - result
    * - LC-1
      - serious
      - A sample-rate quad with one covered pixel (coverage 0x0F00, program
@@ -271,6 +272,12 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
      - model self-test with the new known answers (``4'b1111``, 8 lanes),
        slice bench ``directed`` and ``random`` on the changed slice at RTL
        and netlist, top bench ``workload``
+     - ``make eco-model-test`` passed on the patched model, whose known
+       answers now expect ``4'b1111`` and a 9-lane warp of three quads. The
+       patched slice bench (``eco/tb.patch``) passed 11 of 11 runs on the
+       patched RTL with the case files of the patched model, and failed 8 of
+       11 on the frozen RTL. The top bench was not run on the patched copy.
+
    * - LC-2
      - moderate
      - The Specification (section Late change) computes the term "when a
@@ -288,6 +295,9 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        lane assignment.
      - directed slice bench case of this sequence, expecting descriptors of
        13 and 4 lanes
+     - Patched slice bench ``test=sample_rate``, case ``thirteen_lanes``,
+       passed with warps of 13 and 4 lanes, and failed on the frozen RTL.
+
    * - LC-3
      - moderate
      - For the one-pixel sample-rate quad of a primitive without
@@ -301,6 +311,11 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        shading. Its samples field is zero and write-back drops its result.
      - descriptor check of both benches' core models on the three helper
        lanes; the core's own use is left to integration
+     - The Interface chapter (section Warp descriptor) now defines helper
+       as a pixel that is not covered, whichever flag kept it. Case
+       ``lane_sweep`` of the patched bench checks the helper bit of every lane
+       and passed.
+
    * - LC-4
      - moderate
      - The ECO plan copies the synthesized patch into the closed database
@@ -315,6 +330,9 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        changed netlist is checked for equivalence with the patched RTL.
      - the ECO stage's instance difference against the closed database, and
        the ECO's equivalence check
+     - Open. The ECO stage is being written and has not been run on the
+       closed slice.
+
    * - LC-5
      - minor
      - The 3% limit is given as about 660 instances for a slice of 22,000,
@@ -327,6 +345,8 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        reconnected, counted against the standard cells of the closed
        slice's routed database, with fill, tap and decap cells left out.
      - the ECO's own sign-off target, computed from the closed database
+     - Open, with the ECO stage's own count and sign-off goal.
+
    * - LC-6
      - minor
      - The ECO plan leaves the top as it is. The Specification (section
@@ -338,6 +358,8 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        with the changed slice's power, DRC, LVS and the top bench are run
        again with the changed slice's views.
      - ECO sign-off at the top level
+     - Not run. The ECO has not yet been taken.
+
    * - LC-7
      - minor
      - The Late change section says that the slice "still carries one quad a
@@ -358,6 +380,9 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
      - the model's rate table, top bench ``burst`` with 10% sample-rate
        primitives printing ``burst_quad_rate``, ``workload`` figures
        measured on the changed design
+     - The rates are in the specification (section Late change), from the
+       reference model. The top bench was not run with a share of
+       sample-rate runs.
 
 These cases were worked with no fault found:
 

@@ -24,6 +24,8 @@ $(ECO_SOURCES): $(BUILD_ECO)/src.key
 	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $$patch \
 	    || { echo "eco-sources: FAIL $$patch does not apply"; exit 1; }; \
 	done
+	# the patched design files name the copy at its default place
+	sed -i 's|build/eco/src/|$(ECO_SRC)/|g' $(ECO_SRC)/designs/*.json
 	touch $@
 
 .PHONY: eco-sources eco-model-test
