@@ -54,14 +54,17 @@ g, the die is 4 + w + 12 + w + 4 wide and 6 + h + 4 + g + 4 + h + 6 tall. The
 first outlines were 154.60 x 69.66 um for the slice and 66.26 x 46.44 um for
 the hub, which gave a die of 329.20 x 205.76 um (1.600:1).
 
-Correction from the routed area
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline at the specification's utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first full pass (run route1) routed both partitions on those outlines.
-Counting cells, taps and macros but no fill, the slice came to 5,663 um2
-(55.0% of its core) and the hub to 1,705 um2 (60.1%), over both targets. Each
-core was therefore sized again for 53% on that routed area, which leaves a
-point for the repair that a later pass adds.
+The first full pass (run route1) came to 55.0% in the slice and 60.1% in the
+hub, and the cores were then enlarged to 53% of that routed area. The runs
+of record of ``d026c1c`` (slice and hub e2eeco) ended at 52.2% and 53.3%,
+below the targets, partly because hold repair there placed a delay cell on
+nearly every scan shift path. Once the chains were stitched by leaf and the
+hold margin was set from the shift paths' own slack (section Hold repair),
+each core was sized again so that its routed area, cells, taps and macros
+over the core as sign-off counts them, lies at its target.
 
 .. list-table::
    :header-rows: 1
@@ -69,29 +72,31 @@ point for the repair that a later pass adds.
    * - item
      - slice
      - hub
-   * - routed area, run route1
-     - 5,663 um2
-     - 1,705 um2
-   * - core needed at 53%
-     - 10,685 um2
-     - 3,217 um2
+   * - routed area that sets the core
+     - 5,368 um2 (run r8, global route)
+     - 1,627 um2 (run r7-eco, routed)
+   * - core needed at the target
+     - 5,368 / 0.54 = 9,941 um2
+     - 1,627 / 0.56 = 2,905 um2
    * - height
      - 69.66 um, unchanged (250 rows)
-     - 55.62 um (198 core rows), from the die's 1.6:1
+     - 46.44 um (164 core rows), the first outline's
    * - width
-     - 162.00 um (core 159.84 um)
-     - 62.21 um (core 60.05 um)
+     - 149.69 um (core 147.53 um)
+     - 67.77 um (core 65.61 um)
    * - core
-     - 10,789 um2
-     - 3,210 um2
+     - 9,958 um2
+     - 2,905 um2
    * - outline (die)
-     - 162.00 x 69.66 um
-     - 62.21 x 55.62 um
+     - 149.69 x 69.66 um, 10,427 um2
+     - 67.77 x 46.44 um, 3,147 um2
 
-The slice keeps its height and takes the width that its core needs. The die
-is then 344.00 um wide, and 1.6:1 sets its height to 215.0 um, which leaves
-the hub 55.62 um once the rows are rounded. The hub takes the width that its
-core needs at that height. The die is 344.00 x 214.94 um (1.600:1).
+The slice keeps its height, and the hub returns to the height of its first
+outline, which holds the primitive table's 42 um with its 1 um halo. The
+specification's die-area goals (10,950 um2 for the slice and 3,320 um2 for
+the hub) are ceilings, and both outlines lie under them. The routed floorplan
+check holds each routed partition within half a point of its utilization, so
+that an outline that is too large fails as well as one that is too small.
 
 Slice floorplan
 ---------------
@@ -301,6 +306,25 @@ Hold repair may use the ``HB`` delay cells, which the platform otherwise
 excludes, because the 65 ps hold margin of every input would take several
 plain buffers an input at the fast corner.
 
+Hold repair
+~~~~~~~~~~~
+
+The flow repairs hold with a margin of 8 ps in the partitions and 10 ps at the
+top. A shift path from one scan flop to the next on the same leaf has about
+11 ps of hold slack at FF (``QN`` at 27 ps, the ``SI`` hold time 6 ps and the
+10 ps hold uncertainty), so with the chains stitched by leaf it needs no delay
+cell. Flat timing reads a partition's own hold paths up to 6 ps worse than
+the partition alone, and 8 ps covers that. Paths across a partition edge are
+repaired again by the top's ECO from flat timing. With the former 15 ps
+margin and chains stitched before the tree, about half of the slice's
+shift paths crossed a leaf and nearly every one got a delay cell.
+
+Two classes of delay cells stay by design. Every partition input has the
+-65 ps hold budget of section Port budgets, which takes two or three cells
+between the port and its first register at the fast corner. The memory
+macros require 50 ps of hold on every input. The run records (Hold cell
+classes) count each class before and after.
+
 Port budgets
 ------------
 
@@ -360,10 +384,13 @@ scan flop of the same drive, under the same name, and ties its ``SE`` to
 ``scan_en``. The swap fails on any register or latch that would stay outside
 the chains. After global placement, ``flow/scan_stitch.tcl`` sorts the flops
 by the clock net that reaches them (the root or a clock gate's output) and then
-by place, and cuts the list into eight chains of equal length. A chain then
-crosses from one clock branch to another only a few times, which keeps the
-hold repair of the shift paths small. Within a chain the flops of each clock
-net are visited in columns 10 um wide, alternately south and north. Chain i
+by place, and cuts the list into eight chains of equal length. Once the tree
+is built, ``flow/clock_post.tcl`` stitches the chains again in the same way,
+when the clock nets are the leaves. A chain then crosses from one leaf to
+another only a few times, and a shift path within a leaf needs no hold cell.
+Clock nets are visited in columns 20 um wide by their mean place, and within a
+chain the flops of each clock net in columns 10 um wide, alternately south
+and north. Chain i
 runs from ``scan_in[i]`` to ``scan_out[i]`` and takes over the output buffer
 from the tie cell that the RTL left there. ``SDFH`` has only ``QN``, so every
 stage inverts. No chain ends on a synchronizer's first stage. The order depends
@@ -434,8 +461,9 @@ Floorplan check
 
 ``scripts/check_floorplan.tcl`` holds a placed partition and its flow
 settings to the targets of this chapter and fails on any miss: every name in
-the constraints matches, no endpoint is unconstrained, the outline and the
-utilization, legal placement, the macro count, orientations, row and pin
+the constraints matches, no endpoint is unconstrained, the die area under
+the specification's goal, the utilization (under the target once placed, and
+within half a point of it once routed), legal placement, the macro count, orientations, row and pin
 channel widths, the 1 um keep-out, the pin edges, nothing above M6 and
 ``MAX_ROUTING_LAYER`` = M6, every supply pin on its net with a connected grid,
 and eight scan chains that run from ``scan_in`` to ``scan_out`` and hold
@@ -449,4 +477,6 @@ unconstrained endpoints, the orientation, the overlap and pin channel, the
 keep-out and the routing layer. A second copy with one flop's VDD pin taken
 off its net failed on the supply. On the reshaped slice the check itself
 found rows left in the bank pin channels with no strap over them (see the run
-records, Partition placement).
+records, Partition placement). The routed slice of run e2eeco, whose outline
+predates the utilization band, fails it with two misses: 11,284.9 um2 over
+the die-area goal of 10,950 um2, and 52.2% of the core outside 53.5% to 54.5%.

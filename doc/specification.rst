@@ -37,7 +37,7 @@ Levels and memories
    * - hub
      - ``qcu_hub``
      - ``u_hub``
-     - 18,000
+     - 4,200 (first estimate 18,000)
      - one ``fakeram_256x64`` through ``qcu_sram_256x64`` (primitive table)
    * - slice
      - ``qcu_slice``
@@ -45,8 +45,12 @@ Levels and memories
      - 22,000 each
      - six ``fakeregfile_64x64`` through ``qcu_rf_64x64`` (scoreboard)
 
-The synthesized total is 13,000 + 18,000 + 4 x 22,000 = 119,000 cells, with
-5 + 1 + 4 x 6 = 30 macros. All size parameters live in the package
+The synthesized total is 13,000 + 4,200 + 4 x 22,000 = 105,200 cells, with
+5 + 1 + 4 x 6 = 30 macros. The first estimate of the hub, 18,000 cells, gave a
+total of 119,000. The hub's function is complete at 4,109 synthesized cells,
+and nothing was added to it or cut from it, so its estimate was corrected to
+about 4,200 rather than the function enlarged. The counts as placed are given
+in the Physical design chapter. All size parameters live in the package
 ``qcu_pkg``, and the hardened partitions are instantiated without parameter
 overrides.
 

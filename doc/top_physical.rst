@@ -337,9 +337,20 @@ the tree step did not:
   predate the move, and ``make signoff`` runs the top's ECO three times, with
   flat timing before each.
 
-The level balance script itself is left as it built the runs of record; a
-new top run should start the ``BUFx4`` step at its measured 39 ps and take
-the partitions' insertion from flat timing rather than from the views.
+The views' insertion was found later to carry the BUFx2 driving cell that
+the partitions' constraints put on every input, ``clk`` among them, because
+the timer prefers a driving cell to the ``set_drive 0`` that the view script
+gave. On the routed slice of run e2eeco the view read 281.6 ps, and flat
+timing 251.8 ps behind each slice pin (252 ps in all four slices). With the
+driving cell cleared, ``flow/write_views.tcl`` gives 248.4 ps for the slice
+and 149.2 ps for the hub, within 4 and 6 ps of flat timing (the real top
+driver's edge adds the rest). The same fault put the views' clock-to-output
+31.5 ps late and their hold requirements 31.4 ps short at SS, which gave the
+top's own hold repair a margin across the partition edges that flat timing
+did not confirm. The level balance of a new top run reads the corrected
+figure. The level balance script itself is left as it built the runs of
+record, and a new top run should start the ``BUFx4`` step at its measured
+39 ps.
 Neither the upper net's wire nor the spread of the top's own registers
 (123 ps at SS) can be mended by these ECO steps: both need the tree built
 again.

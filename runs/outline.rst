@@ -1,0 +1,214 @@
+Closure at the specification's outline
+======================================
+
+The runs of record of ``d026c1c`` signed off on outlines larger than the
+specification's utilization gives (slice 52.2%, hub 53.3% of the core), with
+hold closed by about one delay cell a flop. This record gives the causes that
+were found and fixed, the partitions built again on the new outlines, and
+what is still open.
+
+Hold cells on the scan shift paths
+----------------------------------
+
+The hold cells of the runs of record were counted by path class (Hold cell
+classes). In the slice, 2,820 of 5,388 sat on scan shift paths. A shift path
+from ``QN`` to the next flop's ``SI`` on the same leaf reads about 11 ps of
+hold slack at FF without a cell (slice e2eeco, ``descriptor[102]`` to
+``descriptor[101]``: ``QN`` 27.0 ps after the clock, ``SI`` hold 5.8 ps, 10 ps
+of hold uncertainty). Two things put a cell on nearly every one:
+
+- The chains were stitched after global placement, by the clock net then in
+  force (a gate's output or the free root). The tree builder later cut those
+  nets into leaves of about 20 flops by its own clustering, so 2,038 of the
+  5,082 shift links crossed from one leaf to another, 1,588 of them with a
+  hold cell.
+- The flow repaired hold to a 15 ps margin, above the 11 ps that a same-leaf
+  link has, so 1,391 of the 3,044 same-leaf links got a cell as well.
+
+``flow/clock_post.tcl`` now stitches the chains again once the tree is built,
+by leaf, with the leaves visited in columns by their mean place, and the
+partitions repair hold to 8 ps (10 ps at the top). The 8 ps cover the 4 to
+6 ps by which flat timing reads a partition's own hold paths worse than the
+partition alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice, hold cells
+     - e2eeco (``d026c1c``), routed
+     - r7 after the tree
+     - r9 after global route
+   * - macro input
+     - 598
+     - 535
+     - 340
+   * - partition port
+     - 1,724
+     - 1,462
+     - 1,455
+   * - scan shift
+     - 2,820
+     - 129
+     - 154
+   * - functional
+     - 246
+     - 86
+     - 423
+   * - total (area)
+     - 5,388 (539.6 um2)
+     - 2,212 (225.6 um2)
+     - 2,372 (239.0 um2)
+   * - same-leaf shift links with a cell
+     - 1,391 of 3,044
+     - 0 of 4,818
+     - 0 of 4,819
+
+The global-route stage adds its own hold repair on the global-route
+parasitics, with plain ``BUFx2`` cells, and most of the functional class of
+r9 comes from there: the clock tree reads later at global route than the
+tree step estimated it (section Clock estimate below), which moves hold on
+register-to-register paths. The partition port and macro input classes stay
+by design. Every partition input carries the -65 ps hold budget of the
+Physical Design chapter (section Port budgets), which takes two or three
+cells an input at FF, and the memory macros need 50 ps of hold on every
+input.
+
+Hub r7-eco, routed, against hub e2eeco:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hub, hold cells
+     - e2eeco (``d026c1c``)
+     - r7-eco
+   * - macro input
+     - 47
+     - 31
+   * - partition port
+     - 174
+     - 154
+   * - scan shift
+     - 898
+     - 111
+   * - functional
+     - 6
+     - 9
+   * - total (area)
+     - 1,125 (113.3 um2)
+     - 305 (30.5 um2)
+
+The 111 shift cells of r7-eco sit on the 190 links that cross a leaf; none of
+the 1,361 same-leaf links has one.
+
+Partition views carried a driving cell on the clock
+---------------------------------------------------
+
+The top's level balance counts a partition's registers at the partition's
+clock pin plus the mean insertion that its views give. For the slice of the
+runs of record the view file read 281.6 ps, and flat timing 251.8 ps behind
+each slice pin. The partitions' constraints put a ``BUFx2`` driving cell on
+every input, ``clk`` among them, and ``flow/write_views.tcl`` meant to remove
+it with ``set_drive 0``. The timer prefers a driving cell to a drive
+resistance, so the view's time zero was a ``BUFx2`` output with 51.6 ps of
+slew. Removing the driving cell in the same session gave 248.4 ps over the
+same 5,108 sinks (hub: 174.3 ps before, 149.2 ps after, flat 155.0 ps). The
+same fault put the views' clock-to-output arcs 31.5 ps late and their hold
+requirements 31.4 ps short at SS, a margin across the partition edges that
+the top's own hold repair relied on and flat timing did not confirm. The
+view script now clears the driving cell first. Flat timing reads no views and
+was not affected.
+
+Clock estimate
+--------------
+
+The tree step estimates clock wire on M5 (19.3 ohm/um). In the routed slice of
+e2eeco, 74% of the leaf nets' wire lies on M2 and M3, because the global
+router gives the clock layer range (M4 to M6) only to nets above the leaves,
+and the extracted leaf wire reads 63.5 ohm a routed micron against 27.3 for
+the nets above. Four uniform clock wire settings were compared against the
+extracted arrival of each branch of that slice (mean of its registers, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock wire estimate
+     - estimate minus extracted, by branch
+     - spread
+   * - M5 (the flow's)
+     - -26.0 to +17.5 ps
+     - 43.4 ps
+   * - 55 ohm/um, 0.145 fF/um
+     - -10.9 to +42.2 ps
+     - 53.0 ps
+   * - 40 ohm/um, 0.15 fF/um
+     - -20.0 to +27.7 ps
+     - 47.6 ps
+   * - 27 ohm/um, 0.16 fF/um
+     - -25.4 to +18.3 ps
+     - 43.7 ps
+
+No uniform setting narrows the spread: the two write-back map gates read
+26 ps late against the estimate while the other gates read 14 to 17 ps early,
+whatever the wire's resistance. Their leaf wire is not longer than the
+others' (routed 1.57 to 1.59 times the half-perimeter, against 1.26 to 1.74
+elsewhere). The cause of the map gates' lateness was not found, so the
+estimate was left on M5, and the slice's skew is still closed by the routed
+ECO's clock step.
+
+Outlines
+--------
+
+The cores were sized from the area that the rebuilt flow leaves (Physical
+Design chapter, section Outline at the specification's utilization).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline (die)
+     - core
+     - area, cells, taps and macros
+     - utilization
+   * - slice e2eeco (``d026c1c``)
+     - 162.00 x 69.66 um
+     - 10,789 um2
+     - 5,632 um2
+     - 52.2%
+   * - slice r7, global route
+     - 147.96 x 69.66 um
+     - 9,842 um2
+     - 5,396 um2
+     - 54.8%
+   * - slice r8, global route
+     - 151.04 x 69.66 um
+     - 10,049 um2
+     - 5,368 um2
+     - 53.4%
+   * - slice r9, global route
+     - 149.69 x 69.66 um
+     - 9,958 um2
+     - 5,344 um2
+     - 53.7%
+   * - hub e2eeco (``d026c1c``)
+     - 62.21 x 55.62 um
+     - 3,210 um2
+     - 1,710 um2
+     - 53.3%
+   * - hub r7-eco, routed
+     - 68.31 x 46.44 um
+     - 2,929 um2
+     - 1,627 um2
+     - 55.5%
+
+Run r7 was stopped in detailed routing, since its global-route figure lay
+over the band, and r8 was stopped there for lying under it. Both served to
+size r9. The slice r8 onward carries 24 groups of spare gates (192 gates
+and their tie cells, about 20 um2) for the late change.
+
+Slice r7 also read -15.2 ps of setup at global route, from ``ret_beat`` into
+the capture gates' enable. Those four gates hang straight on the gate trunk,
+77 um from its ``BUFx16f``, and the trunk net read 255 ps of slew at their
+clock pins at global route (86 ps in r8, 90 ps in r9, where r9 read -16.4 ps
+on the same path from the logic ahead of the enable). The path is timed
+against a clock gate that is clocked about 200 ps before the registers that
+set the port's budget.
