@@ -636,6 +636,83 @@ are empty where the run stopped before the stage that measures them.
      -
      - 5,021.5
      - :doc:`rebuild`
+   * - slice r7
+     - ``eea7de7`` files, 147.96 x 69.66 um
+     - slice
+     - detailed route, stopped: 54.8% at global route, over the band
+     - -15.2 (global route)
+     - -29.8
+     -
+     - 0
+     -
+     -
+     -
+     - :doc:`outline`
+   * - slice r8
+     - ``eea7de7`` files, 151.04 x 69.66 um
+     - slice
+     - detailed route, stopped: 53.4% at global route, under the band
+     - +12.8 (global route)
+     - 0
+     -
+     - 0
+     -
+     -
+     -
+     - :doc:`outline`
+   * - slice r9
+     - ``eea7de7``
+     - slice
+     - routed at 149.69 x 69.66 um, 53.7%, by hand; taken by ``make
+       signoff RUN=r9`` by its keys
+     - -8.3 (final report)
+     - -11.6
+     -
+     - 0
+     - 0
+     -
+     -
+     - :doc:`outline`
+   * - slice r9-eco
+     - ``eea7de7``
+     - slice
+     - routed ECO from r9 by ``make signoff RUN=r9``, four clock buffer
+       sizes and repairs in two rounds; sign-off passed every check but the
+       record, which ``--record`` writes
+     - +33.6 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 3,910.0
+     - :doc:`outline`
+   * - hub r7, r7-eco
+     - ``eea7de7`` files, 68.31 x 46.44 um
+     - hub
+     - routed and ECO, 55.5%; sign-off passed every check but the record
+     - +29.9 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 912.6
+     - :doc:`outline`
+   * - hub r9, r9-eco
+     - ``eea7de7``
+     - hub
+     - routed at 67.77 x 46.44 um by hand, ECO by ``make signoff RUN=r9``
+       (nothing to repair); 56.0%; sign-off passed every check but the
+       record, which ``--record`` writes
+     - +20.0 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     -
+     - 911.5
+     - :doc:`outline`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -37,7 +37,7 @@ partition alone.
    * - slice, hold cells
      - e2eeco (``d026c1c``), routed
      - r7 after the tree
-     - r9 after global route
+     - r9-eco, routed
    * - macro input
      - 598
      - 535
@@ -45,19 +45,19 @@ partition alone.
    * - partition port
      - 1,724
      - 1,462
-     - 1,455
+     - 1,465
    * - scan shift
      - 2,820
      - 129
-     - 154
+     - 163
    * - functional
      - 246
      - 86
-     - 423
+     - 428
    * - total (area)
      - 5,388 (539.6 um2)
      - 2,212 (225.6 um2)
-     - 2,372 (239.0 um2)
+     - 2,396 (241.2 um2)
    * - same-leaf shift links with a cell
      - 1,391 of 3,044
      - 0 of 4,818
@@ -73,7 +73,7 @@ Physical Design chapter (section Port budgets), which takes two or three
 cells an input at FF, and the memory macros need 50 ps of hold on every
 input.
 
-Hub r7-eco, routed, against hub e2eeco:
+The hub, routed:
 
 .. list-table::
    :header-rows: 1
@@ -81,24 +81,30 @@ Hub r7-eco, routed, against hub e2eeco:
    * - hub, hold cells
      - e2eeco (``d026c1c``)
      - r7-eco
+     - r9-eco
    * - macro input
      - 47
      - 31
+     - 33
    * - partition port
      - 174
      - 154
+     - 136
    * - scan shift
      - 898
      - 111
+     - 114
    * - functional
      - 6
      - 9
+     - 7
    * - total (area)
      - 1,125 (113.3 um2)
      - 305 (30.5 um2)
+     - 290 (28.8 um2)
 
-The 111 shift cells of r7-eco sit on the 190 links that cross a leaf; none of
-the 1,361 same-leaf links has one.
+The shift cells of the hub sit on the links that cross a leaf (190 in
+r7-eco); none of the 1,360 same-leaf links of r9-eco has one.
 
 Partition views carried a driving cell on the clock
 ---------------------------------------------------
@@ -194,11 +200,21 @@ Design chapter, section Outline at the specification's utilization).
      - 3,210 um2
      - 1,710 um2
      - 53.3%
+   * - slice r9-eco, routed
+     - 149.69 x 69.66 um
+     - 9,958 um2
+     - 5,349 um2
+     - 53.7%
    * - hub r7-eco, routed
      - 68.31 x 46.44 um
      - 2,929 um2
      - 1,627 um2
      - 55.5%
+   * - hub r9-eco, routed
+     - 67.77 x 46.44 um
+     - 2,905 um2
+     - 1,626 um2
+     - 56.0%
 
 Run r7 was stopped in detailed routing, since its global-route figure lay
 over the band, and r8 was stopped there for lying under it. Both served to
@@ -212,3 +228,47 @@ clock pins at global route (86 ps in r8, 90 ps in r9, where r9 read -16.4 ps
 on the same path from the logic ahead of the enable). The path is timed
 against a clock gate that is clocked about 200 ps before the registers that
 set the port's budget.
+
+Sign-off of the new partitions
+------------------------------
+
+``make signoff RUN=r9 NUM_CORES=12`` ran from a clean clone of ``eea7de7``
+(brought to ``8ea8126`` for the pending list before its sign-off steps) on
+the build folder that held slice r9 and hub r9. It took both layouts by their
+keys, wrote their views and ran their ECOs (r9-eco). The slice's ECO made
+four size changes on three clock buffers of its latest paths in two rounds (latest sink 317.3 ps
+to about 294 ps at SS by its own estimate). The hub's found nothing to
+repair. ``signoff run`` without ``--record`` on both ECO runs, from the
+project's tree at ``8ea8126``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice r9-eco
+     - hub r9-eco
+   * - checks
+     - 28 passed, ``record`` failed
+     - 28 passed, ``record`` failed
+   * - setup, SS
+     - +33.6 ps
+     - +20.0 ps
+   * - hold, FF
+     - +4.3 ps (``descriptor[339]`` to ``write_data[74]/SI``)
+     - +3.6 ps (``rast_data[31]`` to ``entry[226]/D``)
+   * - clock insertion, skew
+     - 238.1 ps, 58.9 ps
+     - 159.9 ps, 34.1 ps
+   * - IR drop
+     - 0.38%
+     - 0.22%
+   * - placed cells, cell area
+     - 25,948, 3,910.0 um2
+     - 5,014, 911.5 um2
+
+``record`` compares the run's figures with ``runs/signoff.csv``, whose rows
+are those of ``d026c1c``; the die, core and cell areas and the slice's wire
+length differ by more than 2%, as they should. The slice's worst hold at FF
+is a shift link that crosses a leaf. Both hold margins lie within the 4 to
+6 ps by which flat timing has read a partition's own hold paths worse, and
+flat timing of these partitions had not been read when this was written.

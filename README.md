@@ -9,9 +9,10 @@ partition (`qcu_slice`), with 30 SRAM macros.
 
 ![routed top level](runs/qcu_top_small.png)
 
-Every level is **signed off** (`SIGNOFF PASS`) on the frozen RTL, with
+Every level was **signed off** (`SIGNOFF PASS`) on the frozen RTL, with
 nothing on the pending list, by one call of `make signoff` with the final
-scripts at commit `d026c1c`: the slice and the hub in runs e2eeco and the top
+scripts at commit `d026c1c`, before the locked limits gained the die-area
+goals that the next section describes: the slice and the hub in runs e2eeco and the top
 in run e2eecoeco2eco3 ([Rebuild](runs/rebuild.rst), section "make signoff to
 its end on the same build folder"). Flat timing across the levels passes
 setup and hold in both modes (functional setup +27.6 ps at SS, hold +3.0 ps
@@ -19,6 +20,37 @@ at FF), and clock insertion through both levels meets its targets: 508.3 to
 593.2 ps with 84.9 ps of skew at SS, 319.8 to 383.9 ps with 64.1 ps at FF.
 Every step of that call passed (19 of 19); it took its layouts by their keys
 from an earlier call on the same build folder (see Building).
+
+## Closure at the specification's outline
+
+The locked limits now bound every outline with a die-area goal (slice
+10,950 um2, hub 3,320 um2, top 69,700 um2), and the set of record above
+predates them: its three outlines are over those goals. The partitions have
+been built again on outlines at the specification's utilization, with the
+scan chains stitched again by leaf once the tree is built, the hold margin set
+from the shift paths' own slack, spare gates in the slice, and partition
+views without the clock port's driving cell
+([Closure at the specification's outline](runs/outline.rst)). Their figures,
+from `signoff run` without `--record` on the runs that `make signoff RUN=r9`
+took by their keys (`eea7de7`):
+
+| level | run | outline (die) | routed utilization | sign-off | setup | hold | insertion and skew (sign-off, inside the level) | hold cells | picture |
+|---|---|---|---|---|---|---|---|---|---|
+| `qcu_slice` | r9-eco | 149.69 x 69.66 um, 10,427 um2 (goal 10,950) | 53.7% (band 53.5 to 54.5%) | every check passed but `record` | +33.6 ps | +4.3 ps | 238.1 ps, 58.9 ps | 2,396 (5,388 in e2eeco) | [routed](runs/qcu_slice_r9eco_route.png) |
+| `qcu_hub` | r9-eco | 67.77 x 46.44 um, 3,147 um2 (goal 3,320) | 56.0% (band 55.5 to 56.5%) | every check passed but `record` | +20.0 ps | +3.6 ps | 159.9 ps, 34.1 ps | 290 (1,125 in e2eeco) | [routed](runs/qcu_hub_r9eco_route.png) |
+
+The `record` check compares a run's figures with `runs/signoff.csv`, which
+still holds the rows of `d026c1c`; `make signoff` writes the new rows with
+`--record`. The slice's skew (58.9 ps) is still over the plan's 50 ps
+partition share, and both partitions' hold margin at FF (4.3 and 3.6 ps) is
+within the 4 to 6 ps by which flat timing has read a partition's own hold
+paths worse; flat timing of these partitions has not yet been read.
+
+The top on these partitions (319.38 x 205.76 um, 65,714 um2, 1.55:1) was
+laid out by the same call ([placed](runs/qcu_top_r9_place.png)); its ECO runs,
+its sign-off, flat timing and clock insertion on the new outlines had not
+ended when this was written, so the top's goal stays on the pending list and
+the figures in the rest of this README are still those of `d026c1c`.
 
 ## RTL freeze
 
@@ -147,10 +179,14 @@ The record of this pass is [Closing the open checks](runs/closure.rst).
   same round repeats (`d026c1c`); a driver that the same round sizes up is
   not counted as moving its leaves, which is how two leaves came 48 ps
   early after the first ECO run of `make signoff`.
-- The level balance takes each partition's insertion from its views
-  (272.4 ps for the slice), 47 ps above what flat timing shows inside a slice;
-  the cause was not found. The top's ECO corrects for it from the flat clock
-  arrivals.
+- The level balance took each partition's insertion from its views
+  (272.4 ps for the slice in an earlier run, 281.6 ps in e2eeco), above what
+  flat timing shows inside a slice (251.8 ps in e2eeco). The views carried
+  the constraints' `BUFx2` driving cell on `clk`, which `set_drive 0` did
+  not remove; `eea7de7` clears it (248.4 ps on e2eeco), which also takes
+  31 ps of false hold margin out of the views' arcs. The top of record was
+  balanced with the old figure, and its ECO corrected for it from the flat
+  clock arrivals.
 - `make signoff` at `d026c1c` ran in a clone that was started on
   `f0ba10f` and brought to `d026c1c` about twelve minutes in, before any step that
   reads the one changed file (the top's ECO clock step); every step ran on
