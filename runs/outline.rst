@@ -272,3 +272,51 @@ length differ by more than 2%, as they should. The slice's worst hold at FF
 is a shift link that crosses a leaf. Both hold margins lie within the 4 to
 6 ps by which flat timing has read a partition's own hold paths worse, and
 flat timing of these partitions had not been read when this was written.
+
+The top on the new outline
+--------------------------
+
+The same call laid the top out on the r9 partitions' views: 319.38 x
+205.76 um (65,714 um2, 1.55:1, under the goal of 69,700 um2), with no
+global-route overflow and -4.0 ps of setup (TNS -22.8 ps) at global route.
+The hub, its 42 um table with the halo, the five reorder banks and the top's
+own cells fit the 54.4 um spine (:download:`placed picture
+<qcu_top_r9_place.png>`); the top's cells take about 22% of the core left
+free by the partitions and banks. The level balance read the slice's
+insertion from its corrected views (226.1 ps) and padded slice 3 and the
+hub with ``BUFx4`` level buffers (latest branch 529.9 ps, slice 3 at
+551.9 ps).
+
+Flat timing of the routed top before its first ECO run (the call's own step,
+``flat_before_eco1``), against the set of record before its first ECO run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r9, before ECO
+     - top e2e, before ECO (``d026c1c``)
+   * - functional setup, SS
+     - +11.1 ps
+     -
+   * - hold, FF, functional
+     - -1.0 ps at one endpoint (``u_rob.g_bank[4]`` ``waddr_in[5]``), 148
+       endpoints under the hold margin
+     - 1,212 endpoints under the hold margin after the second ECO run
+   * - shift setup, SS
+     - +304.1 ps
+     -
+   * - clock insertion and skew, SS
+     - 482.5 to 610.1 ps, 127.6 ps
+     - up to 679.2 ps, 171.3 ps
+   * - clock insertion and skew, FF
+     - 295.9 to 403.7 ps, 107.8 ps
+     -
+
+The latest sink at SS is in slice 3 (``write_data[312]``), whose pin the
+level balance's ``BUFx4`` took 22 ps past the latest branch, and the earliest
+is a merge buffer register of the top. The slice's worst hold path
+(``write_data[74]/SI``) reads +4.3 ps in flat
+timing, as it does in the slice alone, where the set of record had seen the
+flat figure 4 to 6 ps worse. The top's three ECO runs were still running
+when this record was written.

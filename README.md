@@ -157,19 +157,41 @@ sign-off figures in `runs/signoff.csv`.
 
 ## Open
 
-The record of this pass is [Closing the open checks](runs/closure.rst).
+The records of this pass are [Closure at the specification's outline](runs/outline.rst)
+and, for the set of record, [Closing the open checks](runs/closure.rst).
+
+- **The top on the new outline is not signed off.** `make signoff RUN=r9`
+  laid it out (no global-route overflow, -4.0 ps of setup at global route)
+  and was in its ECO runs when this was written. Flat timing before the first
+  ECO run read functional setup +11.1 ps at SS and hold -1.0 ps at FF on one
+  endpoint (a reorder bank's address pin, on the ECO's list), with 148
+  endpoints under the hold margin against 1,212 in the set of record. The
+  slice's worst hold path read +4.3 ps in flat timing as alone. The top's
+  goal stays on the pending list until its sign-off.
+- **No `make signoff` from an empty build folder** has been made on the new
+  outline; the call above took its partition layouts by their keys from runs
+  made by hand on the same files.
+- **The late change** has its patches, review, patched testbench and
+  function sign-off configuration (`eco/`, `signoff/qcu_slice_eco.toml`),
+  but its ECO stage on the closed slice, the top's ECO configuration, the
+  hand-off target and the release are not done.
 
 - **Clock insertion margin.** Through both levels the latest sink is at
   593.2 ps at SS (top e2eecoeco2eco3 with the e2eeco partitions), 6.8 ps
   under 600 ps; it is the write clock pin of reorder buffer bank 4 on the
   top. Skew is 84.9 ps at SS and 64.1 ps at FF; flat hold at FF has 3.0 ps
   of margin ([Rebuild](runs/rebuild.rst)).
-- The slice's own clock skew is 62.0 ps (run e2eeco) against the plan's
-  50 ps partition share; sign-off's partition limits pass. The tree step
-  still balances its branches by a placement estimate that routing misses
-  by up to 43 ps a branch, and global-route parasitics missed by as much;
-  the slice's ECO then sizes up the latest paths by the routed timer, which
-  cannot make early branches later.
+- The slice's own clock skew is 58.9 ps (run r9-eco; 62.0 ps in e2eeco)
+  against the plan's 50 ps partition share; sign-off's partition limits
+  pass. The tree step still balances its branches by a placement estimate
+  that routing misses by whole branches: in r9 the four capture gates, the
+  latest branch by the estimate, came out earliest once routed (about
+  240 ps against 268 to 285 ps for the padded gates). No uniform clock wire
+  setting narrows that error on e2eeco (the leaf nets lie 74% on M2 and M3,
+  since the router gives the clock layers only to the nets above the
+  leaves), and the cause of the map gates' lateness was not found. The
+  slice's ECO sizes up the latest paths by the routed timer, which cannot
+  make early branches later.
 - The top's branch balance moves branches in pads of about 30 ps at SS by
   the flat arrivals of the run before, so it takes two ECO runs, and a run
   that moves the clock leaves the flat hold list to the next one. Each pad
