@@ -164,7 +164,12 @@ proc eco_clock_pad_chain {iterm} {
   return $chain
 }
 
-proc eco_clock_balance_plan {block path} {
+# SLICE_SHIFT gives the change that this round's level-buffer removal makes
+# at a slice's clock pin (flat arrivals name the slice in their level column).
+# in run r9-eco1 the window was taken before slice 3 lost its level buffer:
+# the target came out at 550.8 ps, where the window after the removal put it
+# at 535.0 ps, and 21 branches of the top got a pad for the difference.
+proc eco_clock_balance_plan {block path slice_shift} {
   global eco_clock_pad_delay eco_clock_pad_max
   set plan {}
   # the partitions' window at the slow corner, and the top's clk sinks
@@ -180,6 +185,9 @@ proc eco_clock_balance_plan {block path} {
     if {$level eq "top"} {
       lappend top [list $pin_name $arrival]
     } else {
+      if {[dict exists $slice_shift $level]} {
+        set arrival [expr {$arrival + [dict get $slice_shift $level]}]
+      }
       if {$partition_min eq "" || $arrival < $partition_min} {
         set partition_min $arrival
       }
@@ -241,10 +249,15 @@ proc eco_clock_balance_plan {block path} {
       lappend plan [list pad $root_name $count $mean $target]
       dict set shift $branch [expr {$count * $eco_clock_pad_delay}]
     } elseif {$delta < -$eco_clock_pad_delay / 2.0} {
+      # a pad removed moves the branch earlier by its delay: what is left to
+      # move after it is delta - moved + delay, moved being negative. run
+      # r9-eco2 added the delay instead of taking it off, so every pad after
+      # the first looked like a gain, and branches 15 ps late lost up to
+      # three pads (to 456.0 ps against a target of 535.0 ps).
       set moved 0.0
       foreach pad [eco_clock_pad_chain $root] {
         set delay [expr {[eco_clock_arrival [$pad getName]/Y] - [eco_clock_arrival [$pad getName]/A]}]
-        if {abs($delta + $moved + $delay) >= abs($delta + $moved)} {
+        if {abs($delta - $moved + $delay) >= abs($delta - $moved)} {
           break
         }
         set moved [expr {$moved - $delay}]
@@ -374,7 +387,43 @@ proc eco_clock_plan {block} {
     }
   }
 
-  # the top's registers against the partitions', by flat timing
+  # slices one block, clocked alike
+  # the four slices are one hardened block, so their clock pins should be
+  # reached at the same time. the level buffer nearest a slice pin goes when
+  # the pin's arrival at the slow corner, less the buffer's own delay from
+  # its input, lies nearer the earliest slice pin than it does now.
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "qcu_slice"} {
+      lappend slices [$inst getName]
+    }
+  }
+  if {[llength $slices] != 4} {
+    utl::error FLW 950 "eco: expected four slices, found [llength $slices]"
+  }
+  set slice_shift [dict create]
+  set earliest ""
+  foreach name $slices {
+    set arrival [eco_clock_arrival $name/clk]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  foreach name $slices {
+    set chain [eco_clock_level_chain $block $name]
+    if {![llength $chain]} {
+      continue
+    }
+    set arrival [eco_clock_arrival $name/clk]
+    set nearest [lindex $chain 0]
+    set without [expr {$arrival - ([eco_clock_arrival [$nearest getName]/Y] - [eco_clock_arrival [$nearest getName]/A])}]
+    if {abs($without - $earliest) < abs($arrival - $earliest)} {
+      lappend plan [list unbuffer [$nearest getName] $name $arrival $without $earliest]
+      dict set slice_shift $name [expr {$without - $arrival}]
+    }
+  }
+  # the top's registers against the partitions', by flat timing, with the
+  # slices' pins where the level-buffer removal above puts them
   # the arrivals describe the database before this ECO's first round, so the
   # step is taken once for each file (its checksum is kept in the results)
   set ::eco_clock_arrivals_key ""
@@ -394,44 +443,11 @@ proc eco_clock_plan {block} {
   if {$arrivals_done} {
     utl::info FLW 959 "eco: the flat clock arrivals were used in an earlier round, the top's branches stand"
   } elseif {$::eco_clock_arrivals_key ne ""} {
-    set plan [concat $plan [eco_clock_balance_plan $block $::env(QCU_ECO_CLOCK_ARRIVALS)]]
+    set plan [concat $plan [eco_clock_balance_plan $block $::env(QCU_ECO_CLOCK_ARRIVALS) $slice_shift]]
   } else {
     utl::info FLW 957 "eco: no flat clock arrivals given, the top's branches are left as they are"
   }
 
-  # slices one block, clocked alike
-  # the four slices are one hardened block, so their clock pins should be
-  # reached at the same time. the level buffer nearest a slice pin goes when
-  # the pin's arrival at the slow corner, less the buffer's own delay from
-  # its input, lies nearer the earliest slice pin than it does now.
-  set slices {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "qcu_slice"} {
-      lappend slices [$inst getName]
-    }
-  }
-  if {[llength $slices] != 4} {
-    utl::error FLW 950 "eco: expected four slices, found [llength $slices]"
-  }
-  set earliest ""
-  foreach name $slices {
-    set arrival [eco_clock_arrival $name/clk]
-    if {$earliest eq "" || $arrival < $earliest} {
-      set earliest $arrival
-    }
-  }
-  foreach name $slices {
-    set chain [eco_clock_level_chain $block $name]
-    if {![llength $chain]} {
-      continue
-    }
-    set arrival [eco_clock_arrival $name/clk]
-    set nearest [lindex $chain 0]
-    set without [expr {$arrival - ([eco_clock_arrival [$nearest getName]/Y] - [eco_clock_arrival [$nearest getName]/A])}]
-    if {abs($without - $earliest) < abs($arrival - $earliest)} {
-      lappend plan [list unbuffer [$nearest getName] $name $arrival $without $earliest]
-    }
-  }
   foreach step $plan {
     if {[lindex $step 0] in {repeat pad unpad unbuffer}} {
       set ::eco_clock_moved 1
