@@ -1,0 +1,16 @@
+include = "signoff/qcu_top_common.toml"
+
+# the patched copy of the sources from make eco-sources; the design file is
+# written there with the copy's own folder in its paths
+design = "$eco_src/designs/qcu_top_eco.json"
+
+[vars]
+eco_src = "build/eco/src"
+closed_results = "build/topflow/orfs/results/asap7/qcu_top/base"
+
+# the top itself is the closed one. only the slices' views and GDS come from
+# the late change's run, given with -D as for the closed top.
+[frozen]
+start = "$closed_results/6_final.odb"
+keep = ["netlist", "placement", "pins", "outline"]
+reason = "the late change is taken inside the slice, and the top around it stays as it was closed"
