@@ -179,6 +179,7 @@ include tests/sim.mk
 include scripts/level_checks.mk
 include scripts/flat.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # continuous integration
 .PHONY: ci images signoff
