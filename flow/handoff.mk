@@ -31,3 +31,19 @@ $(TOP_OWN_VIEWS)/qcu_top.lef: $(TOP_OWN_VIEWS).key
 
 .PHONY: top-own-views
 top-own-views: $(TOP_OWN_VIEWS)/qcu_top.lef
+
+# hand-off folder
+# the partitions come from run RUN and the top from TOP_BUILD. The inputs are
+# checked before the top's views are written, and again before the copy.
+HANDOFF_DIR ?= build/handoff/$(RUN)
+PARTITION_COMMIT ?=
+TOP_COMMIT ?=
+handoff_script = HANDOFF_DIR=$(HANDOFF_DIR) BUILD=$(BUILD) RUN=$(RUN) TOP_BUILD=$(TOP_BUILD) \
+	TOP_RESULTS=$(TOP_RESULTS) TOP_OWN_VIEWS=$(TOP_OWN_VIEWS) PARTITION_COMMIT=$(PARTITION_COMMIT) \
+	TOP_COMMIT=$(TOP_COMMIT) scripts/handoff.sh
+
+.PHONY: handoff
+handoff:
+	$(handoff_script) check
+	$(MAKE) --no-print-directory $(TOP_OWN_VIEWS)/qcu_top.lef
+	$(handoff_script)
