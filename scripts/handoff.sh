@@ -223,7 +223,7 @@ done
   echo "parasitics = \"one SPEF a level, extracted with the single RC set that the ASAP7 platform has; no corner has its own\""
   echo "memories = \"fakeram_256x64, fakeregfile_64x64 and fakeregfile_128x64 have a typical timing view alone, derated 10%; every arc through them is an estimate, and their GDS cells hold no layout\""
   echo "liberty = \"one session a corner on the routed database with the layout flow's constraints, clock ports without a driving cell; the top's arcs through a partition come from that partition's view\""
-  echo "sdc = \"read from the level's folder, since the top's mode files source constraints/qcu_top_common.sdc; the partitions' file takes its mode from SIGNOFF_MODE, and every file sources /opt/signoff/sdc.tcl for at_mean_arrival\""
+  echo "sdc = \"read from the level's folder, since the top's mode files source constraints/qcu_top_common.sdc; the partitions' file takes its mode from SIGNOFF_MODE, and every mode file sources /opt/signoff/sdc.tcl for at_mean_arrival\""
   echo "lef = \"abstracts obstruct every layer that the level uses; the top's supply pins are the M7 to M9 strap ends at the die edge\""
   echo "checked = [\"every file present and not empty\", \"ECO runs ended\", \"GDS and views not older than the routed database\", \"partition views written by the view script and settings of the partitions' commit\", \"constraints of the given commits equal to the runs' own copies\", \"the top built on the delivered partition views\"]"
   echo "not_checked = [\"the partition GDS that the top's GDS merges against the delivered partition GDS\", \"the top's Liberty arcs against flat timing\", \"whether a run passed sign-off\"]"
