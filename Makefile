@@ -175,6 +175,7 @@ $(eval $(call block_rules,qcu_slice,slice,$(QCU_SLICE_RTL)))
 $(eval $(call block_rules,qcu_hub,hub,$(QCU_HUB_RTL)))
 
 include flow/qcu_top/rules.mk
+include flow/late_eco.mk
 include tests/sim.mk
 include scripts/level_checks.mk
 include scripts/flat.mk

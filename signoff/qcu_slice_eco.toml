@@ -3,15 +3,30 @@ include = "signoff/qcu_slice.limits.toml"
 # the design file is written by make eco-sources with the copy's own folder in its paths
 design = "$eco_src/designs/qcu_slice_eco.json"
 
-# the patched copy of the sources from make eco-sources, and the flow's run of the late change
+# the patched copy of the sources from make eco-sources, the closed run, and the
+# flow's run of the late change, whose folder eco_synth holds the patched RTL's
+# synthesis
 [vars]
 eco_src = "build/eco/src"
-eco_run = "late"
+closed_run = "r9-eco"
+eco_run = "r9-late"
 
 [files]
-synth = "build/flow/qcu_slice/$eco_run/results/1_2_yosys.v"
+synth = "build/flow/qcu_slice/$eco_run/eco_synth/results/1_2_yosys.v"
 odb = "build/flow/qcu_slice/$eco_run/results/6_final.odb"
 gds = "build/flow/qcu_slice/$eco_run/results/6_final.gds"
+
+# the top places the slice by its outline and pins
+[frozen]
+start = "build/flow/qcu_slice/$closed_run/results/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the late change is taken on the closed slice, whose outline and pins the top was built around"
+
+# touched share of the closed slice's placed cells (Specification, section Late change)
+[[goal]]
+figure = "touched_share_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
 
 [[mode]]
 name = "func"
