@@ -119,6 +119,27 @@ step scan_top make TOP_BUILD=$top_build sim-scan-top
 
 finish signoff_top
 
+# the late change on the closed slice, and the closed top around it
+late=${run}-late
+late_results=build/flow/qcu_slice/$late/results
+late_views=build/flow/qcu_slice/$late/views
+step slice_late make RUN=$late ECO_FROM=$eco NUM_CORES=$cores slice-late-eco
+start signoff_slice_eco signoff run signoff/qcu_slice_eco.toml -j $part_jobs --record \
+  -D closed_run=$eco -D eco_run=$late
+start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - part_jobs)) --record \
+  -D results=$top_results -D closed_results=$top_results \
+  -D slice_lef=$late_views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
+  -D slice_slow_lib=$late_views/qcu_slice_slow.lib -D slice_fast_lib=$late_views/qcu_slice_fast.lib \
+  -D slice_typ_lib=$late_views/qcu_slice_typ.lib \
+  -D hub_slow_lib=$views/qcu_hub_slow.lib -D hub_fast_lib=$views/qcu_hub_fast.lib \
+  -D hub_typ_lib=$views/qcu_hub_typ.lib \
+  -D slice_gds=$late_results/6_final.gds \
+  -D hub_gds=build/flow/qcu_hub/$eco/results/6_final.gds
+late_flat="FLAT_BUILD=$log/flat_late QCU_SLICE_NETLIST=$late_results/6_final.v QCU_SLICE_SPEF=$late_results/6_final.spef"
+step flat_timing_late make RUN=$eco TOP_BUILD=$top_build $late_flat flat-timing
+step clock_insertion_late make RUN=$eco TOP_BUILD=$top_build $late_flat clock-insertion
+finish signoff_slice_eco signoff_top_eco
+
 echo "signoff: ${missed[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
