@@ -14,9 +14,8 @@ Outline
 -------
 
 The outline follows from the partitions' outlines, which the partition flows
-own (Physical Design chapter, section Outlines). After the correction from
-the first routed pass, the slice is 162.00 x 69.66 um and the hub 62.21 x
-55.62 um.
+own (Physical Design chapter, section Outlines). At the specification's
+utilization the slice is 149.69 x 69.66 um and the hub 67.77 x 46.44 um.
 
 .. list-table::
    :header-rows: 1
@@ -25,29 +24,33 @@ the first routed pass, the slice is 162.00 x 69.66 um and the hub 62.21 x
      - derivation
      - value
    * - die width
-     - 4 + 162.00 + 12 + 162.00 + 4
-     - 344.00 um
+     - 4 + 149.688 + 12 + 149.688 + 4
+     - 319.38 um
    * - die height
-     - 6 + 69.66 + 4 + 55.62 + 4 + 69.66 + 6
-     - 214.94 um
+     - 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6
+     - 205.76 um
    * - aspect ratio
-     - 344.00 / 214.94
-     - 1.600:1
+     - 319.38 / 205.76
+     - 1.552:1
    * - core
      - die inset by 0.54 um (two rows)
-     - 342.92 x 213.86 um
+     - 318.28 x 204.66 um
 
 The 4 um margins at the west and east edges hold the clock trunk and the port
 buffers, and the 6 um margins at the north and south edges hold the buffers
 of the core interface ports. The 12 um channel between the two slices of a
 row and the 4 um channels between the hub and the slices are plain channels.
 
-The partition outlines were shaped for the specification's 1.6:1 rectangle.
-The first estimate of 140 x 56 um slices gave a 300 x 187.5 um die. The
-slices' synthesized area took it to 329.20 x 205.76 um, and the routed area
-of the first full pass to 344.00 x 214.94 um, at the same ratio. The placed
-channel between the two slices of a row is under 12 um, because partition
-positions are rounded to the 0.432 um grid below.
+The die misses the specification's 1.6:1 rectangle. Its height is the stack
+of two slices and the hub, so 1.6:1 needs a width of 329.20 um, 9.8 um more
+than two slices with their channel and margins. That width would lie under
+the die-area goal (67,740 um2 against 69,700 um2), but it widens the side
+margins beyond what the trunk and port buffers use, and the top was laid out
+at the narrower width (run r9). The earlier outlines were 344.00 x 214.94 um
+(the set of record at ``d026c1c``, 1.600:1) and, from the slices'
+synthesized area, 329.20 x 205.76 um. The placed channel between the two
+slices of a row is under 12 um, because partition positions are rounded to
+the 0.432 um grid below.
 
 Partition placement
 -------------------
@@ -68,11 +71,11 @@ The script fails when a channel between partitions is wider than 12 um.
      - edge toward the spine
    * - ``u_slice0``
      - MX
-     - (3.888, 139.32)
+     - (3.888, 130.14)
      - south
    * - ``u_slice1``
      - MX
-     - (177.552, 139.32)
+     - (165.456, 130.14)
      - south
    * - ``u_slice2``
      - R0
@@ -80,7 +83,7 @@ The script fails when a channel between partitions is wider than 12 um.
      - north
    * - ``u_slice3``
      - R0
-     - (177.552, 5.94)
+     - (165.456, 5.94)
      - north
    * - ``u_hub``
      - R0
@@ -89,7 +92,7 @@ The script fails when a channel between partitions is wider than 12 um.
 
 The west slices start at 3.888 um, the nearest grid point to 4 um. The east
 slices start at the last grid point that keeps the channel within 12 um,
-which leaves a channel of 11.664 um and an east margin of 4.448 um. The hub
+which leaves a channel of 11.880 um and an east margin of 4.232 um. The hub
 stands 20 um in from the west slices' edge. Every west port (test, APB and
 rasterizer) enters the spine band beside it, and with the hub flush at 4 um
 those ports and their registers reached the spine only through the 4 um

@@ -2,6 +2,8 @@
 # miss is printed and then fails the run.
 
 set channel_max 12.0
+set aspect 1.6
+set aspect_tolerance 0.005
 
 set misses {}
 proc miss {text} {
@@ -110,7 +112,16 @@ if {!$channels} {
   miss "no two partitions face each other"
 }
 
+# outline
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+if {abs($ratio - $aspect) > $aspect_tolerance} {
+  miss [format "die %.3f x %.3f um is %.3f:1, not %.1f:1" [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}] $ratio $aspect]
+} else {
+  puts [format "channels: ok   die %.3f x %.3f um, %.3f:1" [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}] $ratio]
+}
+
 if {[llength $misses]} {
   error "channels: [llength $misses] misses in [$block getName]"
 }
-puts "channels: PASS $channels channels between partitions, none over $channel_max um"
+puts "channels: PASS $channels channels between partitions, none over $channel_max um, die at $aspect:1"
