@@ -330,8 +330,13 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        changed netlist is checked for equivalence with the patched RTL.
      - the ECO stage's instance difference against the closed database, and
        the ECO's equivalence check
-     - Open. The ECO stage is being written and has not been run on the
-       closed slice.
+     - ``make slice-late-eco`` finds the head quad's derivative and
+       sample-rate bits in the routed slice by their register support and
+       puts one spare ``OR2x2`` between them and the four gates that read the
+       derivative bit. On slice r9-eco (run r9-late) it added, removed,
+       resized and moved no cell and reconnected 5, and sign-off's
+       equivalence check proved the changed layout against the patched RTL's
+       synthesis.
 
    * - LC-5
      - minor
@@ -345,7 +350,11 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        reconnected, counted against the standard cells of the closed
        slice's routed database, with fill, tap and decap cells left out.
      - the ECO's own sign-off target, computed from the closed database
-     - Open, with the ECO stage's own count and sign-off goal.
+     - ``flow/touched_share.tcl`` counts the four kinds and the reconnected
+       cells against the closed slice's 25,948 placed cells and fails at 3%.
+       Sign-off's goal ``touched_share_pct`` takes the four kinds that its
+       ``frozen`` check counts. Run r9-late: 0 touched, 5 reconnected
+       (0.019%). The script failed as it should with a limit of 0.01%.
 
    * - LC-6
      - minor

@@ -19,8 +19,8 @@ gds = "build/flow/qcu_slice/$eco_run/results/6_final.gds"
 # the top places the slice by its outline and pins
 [frozen]
 start = "build/flow/qcu_slice/$closed_run/results/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the late change is taken on the closed slice, whose outline and pins the top was built around"
+keep = ["pins", "pin_order", "outline", "placement", "base_layers"]
+reason = "the late change is taken on the closed slice, whose outline and pins the top was built around, as a change of metal and via layers on a spare gate"
 
 # touched share of the closed slice's placed cells (Specification, section Late change)
 [[goal]]
