@@ -392,17 +392,58 @@ for the mean clock arrival.
 ``manifest.toml`` names, for every file, its level, view, corner or modes,
 size, sha256, run, commit and source. It also gives each level's run, commit,
 outline and chain lengths, and lists what the target checks and what it does
-not. The target fails with a message, and writes nothing, when any of these
+not.
+
+The late change of the closed slice (``make slice-late-eco``) is delivered
+with the hub and the top as they were closed. ``SLICE_RUN`` names the late
+change's run and ``SLICE_COMMIT`` its commit, while ``RUN`` and
+``PARTITION_COMMIT`` stay those of the closed partitions. ``HUB_RUN`` and
+``HUB_COMMIT`` exist in the same way. The folder is then named after the late
+change's run::
+
+   make handoff RUN=r9-eco SLICE_RUN=r9-late TOP_BUILD=build/top/r9-eco3 \
+     PARTITION_COMMIT=eea7de7 SLICE_COMMIT=edc2e44 \
+     TOP_COMMIT=<commit of the top's ECO runs>
+
+The late change's views are written inside its own recipe and have no views
+key. The target makes the late change's key again instead, from the routed
+slice of ``RUN`` and the patched sources, constraints, settings and scripts
+of ``SLICE_COMMIT``. The change is in metal and vias only, so the slice's LEF
+must equal the one that the top was built on, while its Liberty views differ
+from the top's copies. The top's own views are then written from the
+delivered partition views into a folder beside the hand-off folder, with
+``.top_views`` added to its name, and the closed top's folder is only read.
+The manifest gives, for the top, the partition runs that its database was
+built on, those that its views were written with, and those whose GDS its
+layout merged, as named in its merge log. The top's GDS is delivered as it
+was closed, so its slice cells are the layout of ``RUN`` and not of the late
+change, and the manifest adds a note saying so.
+
+The same call with ``TOP_BUILD=build/top/r9-eco1`` and ``TOP_COMMIT=27b1d01``
+(a top ECO run that has ended) wrote 29 files into ``build/handoff/r9-late``.
+The top's views there were written with slice r9-late and hub r9-eco, and the
+manifest notes that the slice cells in ``qcu_top.gds`` are those of r9-eco.
+No top of r9-eco3 has been handed off.
+
+The target fails with a message, and writes nothing, when any of these
 holds:
 
 - a file is missing or empty, or a commit is not given or not in the
   repository
-- an ECO run has no marker of its end, or a GDS or view is older than the
-  routed database of its run
-- the partitions' view keys cannot be made again from the view script and
-  settings of ``PARTITION_COMMIT``
+- an ECO run or a late change has no marker of its end, a GDS or view is
+  older than the routed database of its run, or a late change's view is
+  newer than its marker
+- a partition's views key cannot be made again from the view script and
+  settings of its commit, or a late change's key from its commit and the
+  routed slice of ``RUN``
 - the constraints of a given commit differ from the copy that the run read
-- the top's copies of the partition views differ from the delivered ones
+- the top's copies of the partition views differ from the delivered ones,
+  except a late change's Liberty views where the top's copies are those of
+  ``RUN``
+- the top's own views would be written into ``TOP_BUILD`` while a delivered
+  view differs from the top's copy, or their key does not hold the delivered
+  partition views
+- the top's merge log is missing or does not name one GDS of each partition
 
 Not checked
 -----------
