@@ -62,7 +62,8 @@ handoff_changed_views = $(strip $(foreach file, \
 	$(shell cmp -s $(file) $(TOP_BUILD)/views/$(notdir $(file)) || echo $(file))))
 handoff_top_views = $(if $(handoff_changed_views),$(HANDOFF_DIR).top_views,$(TOP_BUILD)/top_views)
 
-# the late change's key is made again from these, as flow/late_eco.mk makes it
+# the script makes a late change's key again from the same sources, files and
+# settings as flow/late_eco.mk
 TOP_MERGE_LOG = $(TOP_ORFS)/logs/asap7/qcu_top/base/6_1_merge.log
 handoff_script = HANDOFF_DIR=$(HANDOFF_DIR) BUILD=$(BUILD) RUN=$(RUN) SLICE_RUN=$(SLICE_RUN) HUB_RUN=$(HUB_RUN) \
 	TOP_BUILD=$(TOP_BUILD) TOP_RESULTS=$(TOP_RESULTS) TOP_MERGE_LOG=$(TOP_MERGE_LOG) \
