@@ -66,3 +66,27 @@ slice-late-share:
 	$(late_share)
 
 slice-late-eco: $(LATE_DONE)
+
+# the closed top with the changed slice
+# the top's database stays as it was closed, and only its GDS is merged again
+# with the slice of the late run, in a copy of the closed top's folder
+LATE_TOP_FROM ?=
+LATE_TOP_DB = $(LATE_TOP_FROM)/orfs/results/asap7/qcu_top/base/6_final.odb
+
+$(TOP_BUILD).late.key: FORCE
+	@test -n "$(LATE_TOP_FROM)" && test "$(LATE_TOP_FROM)" != "$(TOP_BUILD)" && test -f $(LATE_TOP_DB) \
+	  || { echo "top-late-gds: LATE_TOP_FROM must name another routed top"; exit 1; }
+	@test -f $(LATE_DONE) || { echo "top-late-gds: the late run $(RUN) has not ended"; exit 1; }
+	@$(call key,$(LATE_TOP_DB) $(qcu_slice_RESULTS)/6_final.gds $(BUILD)/qcu_hub/$(ECO_FROM)/results/6_final.gds \
+	  flow/late_eco.mk flow/qcu_top/config.mk,)
+
+$(TOP_BUILD).late.done: $(TOP_BUILD).late.key
+	rm -rf $(TOP_BUILD) $@
+	cp -a $(LATE_TOP_FROM) $(TOP_BUILD)
+	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_GDS=$(qcu_slice_RESULTS)/6_final.gds \
+	  HUB_GDS=$(BUILD)/qcu_hub/$(ECO_FROM)/results/6_final.gds GDS_ALLOW_EMPTY='fake.*' do-gds
+	touch $@
+
+.PHONY: top-late-gds
+top-late-gds: $(TOP_BUILD).late.done

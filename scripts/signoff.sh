@@ -124,10 +124,12 @@ late=${run}-late
 late_results=build/flow/qcu_slice/$late/results
 late_views=build/flow/qcu_slice/$late/views
 step slice_late make RUN=$late ECO_FROM=$eco NUM_CORES=$cores slice-late-eco
+late_top=build/top/$late
+step top_late_gds make RUN=$late ECO_FROM=$eco TOP_BUILD=$late_top LATE_TOP_FROM=$top_build TOP_CORES=$cores top-late-gds
 start signoff_slice_eco signoff run signoff/qcu_slice_eco.toml -j $part_jobs --record \
   -D closed_run=$eco -D eco_run=$late
 start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - part_jobs)) --record \
-  -D results=$top_results -D closed_results=$top_results \
+  -D results=$late_top/orfs/results/asap7/qcu_top/base -D closed_results=$top_results \
   -D slice_lef=$late_views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
   -D slice_slow_lib=$late_views/qcu_slice_slow.lib -D slice_fast_lib=$late_views/qcu_slice_fast.lib \
   -D slice_typ_lib=$late_views/qcu_slice_typ.lib \
