@@ -320,3 +320,59 @@ is a merge buffer register of the top. The slice's worst hold path
 timing, as it does in the slice alone, where the set of record had seen the
 flat figure 4 to 6 ps worse. The top's three ECO runs were still running
 when this record was written.
+
+The top's clock ECO on the new outline
+--------------------------------------
+
+The first ECO runs of ``make signoff RUN=r9`` made the top's skew worse
+round by round: 127.6 ps at SS before the first run, 149.7 ps after it and
+153.4 ps after the second. Two faults of the balance step in
+``flow/qcu_top/eco_clock.tcl`` caused it, both read from the round logs.
+
+- The first run took its target from the partitions' window before slice 3
+  lost its level buffer. The window ran to 610.1 ps, so the target came out
+  at 550.8 ps, and 21 branches of the top got a pad of about 30 ps. Once
+  the buffer was gone, slice 3's latest register was at 575 ps, and the
+  padded branches of the top reached 624.0 ps.
+- The second run then took pads away again, but its sum of what was left to
+  move added each pad's delay where it should have taken it off. Every pad
+  after the first looked like a gain, and branches 15 ps late lost up to
+  three pads, down to 456 ps.
+
+``27b1d01`` counts the slices' planned level-buffer removal in the window
+and fixes the sum. A plan-only session on top r9 with the first flat
+arrivals then set the target at 534.0 ps and planned 9 branch pads in place
+of 21. The same call then made the top's ECO runs again (clone brought to
+``27b1d01``, the partitions and the top's layout taken by their keys).
+
+.. code-block:: text
+
+   [INFO FLW-0961] eco: partitions' window 491.4 to 576.6 ps at SS, target 534.0 ps; 7481 top sinks in 28 branches, 0 outside them
+   [INFO FLW-0953] eco: level buffer clkbuf_level7215 ahead of u_slice3 removed, 342.5 ps to about 306.7 ps, earliest slice 290.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat clock at SS (``make clock-insertion``)
+     - before the first ECO run
+     - before the second
+     - before the third
+   * - first try (``8ea8126``)
+     - 482.5 to 610.1 ps, 127.6 ps
+     - 474.3 to 624.0 ps, 149.7 ps
+     - 449.5 to 602.9 ps, 153.4 ps
+   * - ``27b1d01``
+     - 482.5 to 610.1 ps, 127.6 ps
+     - 448.9 to 578.4 ps, 129.5 ps
+     - 490.9 to 585.0 ps, 94.0 ps
+
+After the first run the latest sink was slice 1 (578.4 ps) and the partitions
+lay within 491.6 to 578.4 ps. The earliest sinks were then the top's own free
+registers of the reorder buffer and merge stage, at 449 to 462 ps, below the
+two free-tree drivers that the same run had sized up from ``BUFx8`` to
+``BUFx16f`` (182.0 and 288.2 ps of slew at their buffer loads). The step
+still does not count a driver that it sizes up as moving the leaves below it,
+so those leaves waited for the second run, which gave them one to three pads.
+Flat timing before the third run passed everything: functional setup
++15.5 ps, hold +4.3 ps at FF, shift setup +310.3 ps, clock 490.9 to
+585.0 ps with 94.0 ps of skew at SS and 309.5 to 388.1 ps with 78.6 ps at FF.
