@@ -10,10 +10,10 @@ the Interface chapter. This chapter gives what the cluster needs beyond them.
 Two sets of runs stand behind the figures below. The set of record (slice
 and hub e2eeco, top e2eecoeco2eco3, commit ``d026c1c``) passed sign-off at
 every level, but its outlines lie over the specification's die-area goals.
-The partitions have since been built again on outlines at the
-specification's utilization (slice and hub r9-eco, commit ``eea7de7``), and
-the top on those partitions (top run r9 and its ECO runs) has not yet passed
-sign-off. A figure of the new top that is not yet available is marked so.
+The design has since been built again on outlines at the specification's
+utilization (slice and hub r9-eco, top r9-eco3), and every level passed
+sign-off again. The figures below are those of the new outline unless a
+column names the set of record.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +24,21 @@ sign-off. A figure of the new top that is not yet available is marked so.
      - state of the new outline
    * - ``qcu_top``
      - 344.00 x 214.94 um (73,939.4 um2, over the 69,700 um2 goal)
-     - 319.38 x 205.76 um (65,714 um2, run r9)
-     - ECO runs and sign-off not ended
+     - 319.38 x 205.76 um (65,715 um2, run r9-eco3)
+     - signed off, 1.552:1 against the specification's 1.6:1
    * - ``qcu_slice``
      - 162.00 x 69.66 um
      - 149.69 x 69.66 um (r9-eco)
-     - every sign-off check passed but the comparison with the set of record
+     - signed off
    * - ``qcu_hub``
      - 62.21 x 55.62 um
      - 67.77 x 46.44 um (r9-eco)
      - as the slice
 
 Both sets implement the closed design. The late change of the
-Specification (section Late change) is not in either, so a sample-rate quad
-still asks for its covered pixels alone.
+Specification (section Late change), which keeps the helper lanes of
+sample-rate quads, is delivered as slice run r9-late, a change of metal and
+vias only on slice r9-eco inside the closed top r9-eco3.
 
 Pins
 ----
@@ -114,29 +115,29 @@ both clocks run at 5.0 ns.
    * - figure
      - limit
      - set of record
-     - top r9 before its ECO runs
+     - top r9-eco3 with slice r9-late
    * - insertion at SS, ``clk`` pin to every flop and macro clock pin
      - at most 600 ps
      - 508.3 to 593.2 ps
-     - 482.5 to 610.1 ps
+     - 491.0 to 586.8 ps
    * - skew at SS
      - at most 100 ps
      - 84.9 ps
-     - 127.6 ps
+     - 95.8 ps
    * - insertion at FF
      -
      - 319.8 to 383.9 ps
-     - 295.9 to 403.7 ps
+     - 309.5 to 388.1 ps
    * - skew at FF
      - at most 100 ps
      - 64.1 ps
-     - 107.8 ps
+     - 78.6 ps
 
 The figures come from flat timing through both levels (``make
 clock-insertion``) with the partitions of the same set, and those of the set
-of record hold in both modes. There the latest sink is the write clock pin of
-reorder buffer bank 4, 6.8 ps under the limit. The top's ECO runs on the new
-outline balance its clock branches, and their result is not yet available.
+of record hold in both modes. In both sets the latest sink is the write clock pin of
+reorder buffer bank 4, 13.2 ps under the limit on the new outline. With the
+closed slice r9-eco in place of r9-late the figures are the same to 0.1 ps.
 
 The top's Liberty views present the insertion at each corner as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
@@ -234,8 +235,7 @@ cluster must keep this alignment.
      -
    * - top, from the bumps to each partition's supply straps
      - 2.5%
-     - 2.07% on the worse rail (e2eecoeco2eco3), not yet available on the
-       new outline
+     - 2.34% on the worse rail (r9-eco3)
    * - slice, from its straps to its cells
      - 0.5%
      - 0.38% (r9-eco)
@@ -415,15 +415,16 @@ delivered partition views into a folder beside the hand-off folder, with
 ``.top_views`` added to its name, and the closed top's folder is only read.
 The manifest gives, for the top, the partition runs that its database was
 built on, those that its views were written with, and those whose GDS its
-layout merged, as named in its merge log. The top's GDS is delivered as it
-was closed, so its slice cells are the layout of ``RUN`` and not of the late
-change, and the manifest adds a note saying so.
+layout merged, as named in its merge log. ``make top-late-gds`` copies the closed top and merges the changed slice
+into its GDS, so ``TOP_BUILD`` names that copy for a delivery with the late
+change, and the manifest names the slice run that its GDS merged.
 
-The same call with ``TOP_BUILD=build/top/r9-eco1`` and ``TOP_COMMIT=27b1d01``
-(a top ECO run that has ended) wrote 29 files into ``build/handoff/r9-late``.
-The top's views there were written with slice r9-late and hub r9-eco, and the
-manifest notes that the slice cells in ``qcu_top.gds`` are those of r9-eco.
-No top of r9-eco3 has been handed off.
+The delivery of record is ``make handoff RUN=r9-eco SLICE_RUN=r9-late
+TOP_BUILD=build/top/r9-late PARTITION_COMMIT=eea7de7 SLICE_COMMIT=beb8865
+TOP_COMMIT=27b1d01``. It wrote 29 files into ``build/handoff/r9-late``: the
+top r9-eco3 with the r9-late slice merged into its GDS, the slice r9-late
+and the hub r9-eco, and the top's views written with slice r9-late and hub
+r9-eco.
 
 The target fails with a message, and writes nothing, when any of these
 holds:
@@ -448,10 +449,8 @@ holds:
 Not checked
 -----------
 
-- The top on the new outline has not passed sign-off. Its flat timing, clock
-  insertion, IR drop, DRC, LVS and scan shift after its ECO runs are not
-  available, and no hand-off folder of a signed-off top on that outline
-  exists.
+- The top is 1.552:1, not the specification's 1.6:1, so a cluster floorplan
+  drawn for a 1.6:1 unit must allow for a die 9.8 um narrower.
 - The top's LEF and Liberty views are read by no sign-off check, and their
   arcs have not been compared with flat timing. The Liberty views of every
   level are written with the layout flow's constraints, which time both

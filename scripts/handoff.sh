@@ -141,8 +141,15 @@ for block in $blocks; do
     "$folder/views/$block.lef" "$folder/views/${block}_slow.lib" "$folder/views/${block}_fast.lib" \
     "$folder/views/${block}_typ.lib"
 done
-run_complete qcu_top "$top_build" "$top_results" "$top_results/6_final.gds" "$top_merge_log" \
-  "$top_views/qcu_top.lef" "$top_views/qcu_top_slow.lib" "$top_views/qcu_top_fast.lib" "$top_views/qcu_top_typ.lib"
+run_complete qcu_top "$top_build" "$top_results" "$top_results/6_final.gds" "$top_merge_log"
+
+# the top's own views are written by the hand-off, after any marker of the run
+for file in "$top_views/qcu_top.lef" "$top_views/qcu_top_slow.lib" "$top_views/qcu_top_fast.lib" \
+  "$top_views/qcu_top_typ.lib"; do
+  if [ -f "$file" ] && [ "$file" -ot "$top_results/6_final.odb" ]; then
+    fail "qcu_top: $file is older than $top_results/6_final.odb"
+  fi
+done
 
 # the partitions' commits
 # a partition's views key holds the content of its routed database, its
