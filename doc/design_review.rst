@@ -367,7 +367,11 @@ assumed, it gives 0.9963 where the Verification chapter reports 0.9965 for
        with the changed slice's power, DRC, LVS and the top bench are run
        again with the changed slice's views.
      - ECO sign-off at the top level
-     - Not run. The ECO has not yet been taken.
+     - The top's database stayed unchanged (sign-off ``frozen`` from the
+       closed top's DEF). Sign-off of top r9-late, the closed top with the
+       changed slice's views and GDS, passed every check, among them the top
+       bench, IR drop (2.35%), DRC and LVS. Flat timing with the changed
+       slice passed (+20.5 ps setup, +4.2 ps hold at FF).
 
    * - LC-7
      - minor

@@ -713,6 +713,58 @@ are empty where the run stopped before the stage that measures them.
      -
      - 911.5
      - :doc:`outline`
+   * - top r9-eco1, r9-eco2, r9-eco3 (first try)
+     - ``8ea8126``
+     - top
+     - three ECO runs; the clock balance made skew worse (127.6, 149.7,
+       153.4 ps at SS), stopped in the third run at the session's end
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`outline`
+   * - top r9-eco1, r9-eco2, r9-eco3
+     - ``27b1d01``
+     - top
+     - three ECO runs of ``make signoff RUN=r9``; flat skew 129.5, then
+       94.0 ps before the third; sign-off passed every check (29)
+     - +20.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 24,368
+     - 4,501.5
+     - :doc:`outline`
+   * - slice r9-late
+     - ``beb8865``
+     - slice
+     - late change on r9-eco: one spare ``OR2x2``, 0 cells touched, 5
+       reconnected, 143 nets routed again; sign-off passed every check (29)
+     - +33.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 25,948
+     - 3,910.0
+     - :doc:`late_change`
+   * - top r9-late
+     - ``096baa9``
+     - top
+     - the closed top r9-eco3 with slice r9-late merged into its GDS;
+       sign-off passed every check (30)
+     - +20.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 24,368
+     - 4,501.5
+     - :doc:`late_change`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

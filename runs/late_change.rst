@@ -89,12 +89,53 @@ The share check was seen to fail once: with a limit of 0.01% it stopped on
 FLW-0964 ("0.019% of the cells touched or reconnected, not below the limit
 of 0.01%").
 
+The closed top with the changed slice
+------------------------------------
+
+``make top-late-gds`` copied the closed top r9-eco3 to run r9-late and
+merged the r9-late slice into its GDS. Sign-off of the top on the changed
+slice's views and GDS (``signoff/qcu_top_eco.toml``, at ``2ed1ead``) gave
+``SIGNOFF PASS qcu_top_eco``, 30 checks. Its ``frozen`` check, from the closed
+top's DEF, found the netlist, placement, pins and outline unchanged. The
+first try named the closed top's database as the start, and sign-off stopped
+that check with "frozen.start is the final layout itself", since the copy is
+the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed top r9-eco3
+     - with slice r9-late
+   * - setup, hold (sign-off)
+     - +20.5 ps, +10.1 ps
+     - +20.5 ps, +10.1 ps
+   * - IR drop, power
+     - 2.34%, 231.9 mW
+     - 2.35%, 232.4 mW
+   * - top bench quad output rate, without records and over all cycles
+     - 1.0003, 0.9767
+     - 0.9997, 0.976
+   * - flat setup, hold at FF
+     - +20.5 ps, +4.3 ps
+     - +20.5 ps, +4.2 ps
+   * - clock through both levels at SS
+     - 490.9 to 586.8 ps, 95.8 ps
+     - 491.0 to 586.8 ps, 95.8 ps
+   * - clock through both levels at FF
+     - 309.5 to 388.0 ps, 78.5 ps
+     - 309.5 to 388.1 ps, 78.6 ps
+
+The patched top bench draws sample-rate quads at random, and its output
+rate is 0.0006 lower, as the design review's LC-7 expects from quads that
+take four lanes.
+
+These steps are those of ``scripts/signoff.sh`` after the closed design, run
+by hand on the same build folder while the closed top's sign-off ran, since
+the call in progress had been started from an earlier commit.
+
 Not run here
 ------------
 
-- The late change at the top level is recorded in its own section of the
-  run index once the closed top has signed off (``signoff/qcu_top_eco.toml``
-  on the closed top with this slice's views and GDS, flat timing and clock
-  insertion with this slice's netlist).
 - The stage finds this one term. Another change would need its own edit;
   the stage then fails on a bit that it cannot find rather than guessing.

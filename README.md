@@ -7,99 +7,90 @@ blender in primitive order. It is built in ASAP7 at 1.0 GHz as a top level
 (`qcu_top`), one hub partition (`qcu_hub`) and four copies of the slice
 partition (`qcu_slice`), with 30 SRAM macros.
 
-![routed top level](runs/qcu_top_small.png)
+![routed top level, run r9-eco3](runs/qcu_top_small.png)
 
-Every level was **signed off** (`SIGNOFF PASS`) on the frozen RTL, with
-nothing on the pending list, by one call of `make signoff` with the final
-scripts at commit `d026c1c`, before the locked limits gained the die-area
-goals that the next section describes: the slice and the hub in runs e2eeco and the top
-in run e2eecoeco2eco3 ([Rebuild](runs/rebuild.rst), section "make signoff to
-its end on the same build folder"). Flat timing across the levels passes
-setup and hold in both modes (functional setup +27.6 ps at SS, hold +3.0 ps
-at FF), and clock insertion through both levels meets its targets: 508.3 to
-593.2 ps with 84.9 ps of skew at SS, 319.8 to 383.9 ps with 64.1 ps at FF.
-Every step of that call passed (19 of 19); it took its layouts by their keys
-from an earlier call on the same build folder (see Building).
+Every level is **signed off** (`SIGNOFF PASS`) on the outlines that the
+specification's utilization gives, and so is the late change, which keeps the
+helper lanes of sample-rate quads, as a metal-only ECO on the closed slice:
 
-## Closure at the specification's outline
+| level | run | sign-off |
+|---|---|---|
+| `qcu_slice` | r9-eco | `SIGNOFF PASS`, 28 checks |
+| `qcu_hub` | r9-eco | `SIGNOFF PASS`, 28 checks |
+| `qcu_top` | r9-eco3 | `SIGNOFF PASS`, 29 checks |
+| `qcu_slice_eco` (late change) | r9-late on r9-eco | `SIGNOFF PASS`, 29 checks |
+| `qcu_top_eco` (closed top, changed slice) | top r9-late (r9-eco3 with slice r9-late) | `SIGNOFF PASS`, 30 checks |
 
-The locked limits now bound every outline with a die-area goal (slice
-10,950 um2, hub 3,320 um2, top 69,700 um2), and the set of record above
-predates them: its three outlines are over those goals. The partitions have
-been built again on outlines at the specification's utilization, with the
-scan chains stitched again by leaf once the tree is built, the hold margin set
-from the shift paths' own slack, spare gates in the slice, and partition
-views without the clock port's driving cell
-([Closure at the specification's outline](runs/outline.rst)). Their figures,
-from `signoff run` without `--record` on the runs that `make signoff RUN=r9`
-took by their keys (`eea7de7`):
-
-| level | run | outline (die) | routed utilization | sign-off | setup | hold | insertion and skew (sign-off, inside the level) | hold cells | picture |
-|---|---|---|---|---|---|---|---|---|---|
-| `qcu_slice` | r9-eco | 149.69 x 69.66 um, 10,427 um2 (goal 10,950) | 53.7% (band 53.5 to 54.5%) | every check passed but `record` | +33.6 ps | +4.3 ps | 238.1 ps, 58.9 ps | 2,396 (5,388 in e2eeco) | [routed](runs/qcu_slice_r9eco_route.png) |
-| `qcu_hub` | r9-eco | 67.77 x 46.44 um, 3,147 um2 (goal 3,320) | 56.0% (band 55.5 to 56.5%) | every check passed but `record` | +20.0 ps | +3.6 ps | 159.9 ps, 34.1 ps | 290 (1,125 in e2eeco) | [routed](runs/qcu_hub_r9eco_route.png) |
-
-The `record` check compares a run's figures with `runs/signoff.csv`, which
-still holds the rows of `d026c1c`; `make signoff` writes the new rows with
-`--record`. The slice's skew (58.9 ps) is still over the plan's 50 ps
-partition share, and both partitions' hold margin at FF (4.3 and 3.6 ps) is
-within the 4 to 6 ps by which flat timing has read a partition's own hold
-paths worse; flat timing of these partitions has not yet been read.
-
-The top on these partitions (319.38 x 205.76 um, 65,714 um2, 1.55:1) was
-laid out by the same call ([placed](runs/qcu_top_r9_place.png)); its ECO runs,
-its sign-off, flat timing and clock insertion on the new outlines had not
-ended when this was written, so the top's goal stays on the pending list and
-the figures in the rest of this README are still those of `d026c1c`.
-
-## RTL freeze
-
-The RTL is frozen at commit `15fafc9`. Its last two changes came from these
-runs: the write-back lane matches are decided before the set select
-(`1869add`, a setup miss at global route), and they are built so that Icarus
-can elaborate them (`15fafc9`, the four-state simulation failed in CI;
-signoff's equiv and rtl checks find that text equal to the routed slice of run
-pass3eco). From freeze on, an RTL change needs a reason from a report, a
-review or a failing test. The outlines were corrected from the routed area of
-the first full pass before the freeze (slice 162.00 x 69.66 um, hub
-62.21 x 55.62 um, die 344.00 x 214.94 um).
+The closed design's figures come from one call, `make signoff RUN=r9
+NUM_CORES=12`, in a clone brought to `27b1d01` (flow and ECO scripts), with
+the top's sign-off configuration of `014176a` and the pending list of
+`a38e6a6` copied in before the top's sign-off began; all 19 of its steps
+passed, in 4 h 07 min. It took the
+partitions' layouts, their ECO runs and the top's layout by their keys from
+an earlier call on the same build folder (`eea7de7`). The late change's
+stage and sign-off ran by hand with the commands of `scripts/signoff.sh`, at
+`beb8865` to `2ed1ead`, on the same build folder, and the hand-off folder was
+written from those runs (`990484a`). No call has run from an
+empty build folder on these scripts, and release 1.0 has not been made
+(section Release). The top is 1.552:1, not the specification's 1.6:1 (section
+Open).
 
 ## Targets and results
 
-Figures are from the runs of record: slice e2eeco, hub e2eeco and top
-e2eecoeco2eco3, made and signed off with `signoff run --record`
-(`runs/signoff.csv`) by `make signoff` at `d026c1c`, with the project's own
-checks of the same call ([Rebuild](runs/rebuild.rst)). The sets of record
-before them (slice and hub r6eco2 with top r6eco5, and before those pass3ecoc
-with pass4ecod) are in `runs/rebuild.rst` and `runs/closure.rst`.
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with extracted parasitics | no negative slack | slice +33.6 ps, hub +20.0 ps, top +20.5 ps (`signoff`); flat across the levels +20.5 ps in functional mode, +310.4 ps in shift mode | slice and hub r9-eco, top r9-eco3 |
+| hold at FF with extracted parasitics | no negative slack | slice +4.3 ps, hub +3.6 ps, top +10.1 ps (`signoff`); flat +4.3 ps at FF, +21.1 ps at SS | as above, `make flat-timing` |
+| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` (`signoff` bench, top r9-eco3) |
+| quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | as above |
+| write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs (r9-eco, and r9-late with the late change) |
+| cells | about 119,000 in all | 133,174 placed: 4 x 25,948 slice, 5,014 hub, 24,368 top (22,296, 4,109 and 16,888 after synthesis) | `signoff` placement figures, r9-eco and r9-eco3 |
+| SRAM macros | 30 | 30: six `fakeregfile_64x64` in each slice, one `fakeram_256x64` in the hub, five `fakeregfile_128x64` in the top | r9-eco and r9-eco3 |
+| top outline | 1.6:1 | **319.38 x 205.76 um, 1.552:1** (65,715 um2, goal at most 69,700 um2) | top r9-eco3, `make check-channels` at `e603050` |
+| partition outlines | at most 10,950 and 3,320 um2 | slice 149.69 x 69.66 um (10,427 um2), hub 67.77 x 46.44 um (3,147 um2) | r9-eco |
+| utilization, routed | 54% slice, 56% hub | 53.7% and 56.0% (cells, taps and macros over the core) | `signoff` placement figures, r9-eco |
+| channels between partitions | at most 12 um | 11.880 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels`, top r9-eco3 |
+| SLVT share | at most 28% of cells | slice 0.13%, hub 0.52%, top 0.77% | `make check-vt`, r9-eco and r9-eco3 |
+| insertion delay, skew through both levels | at most 600 ps and 100 ps | 490.9 to 586.8 ps and 95.8 ps at SS, 309.5 to 388.0 ps and 78.5 ps at FF, in both modes | `make clock-insertion`, top r9-eco3 with slice and hub r9-eco |
+| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 238.1 ps and **58.9 ps**, hub 159.9 ps and 34.1 ps | `signoff` clocks figures, r9-eco |
+| static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 2.34% | `signoff` ir |
+| mutants | 26 of 30, 14 of 20 in control | slice 30/17, hub 29/17, top 26/19 | `signoff` mutants |
+| coverage | 90% of lines and branches | slice 100%/99.2%, hub 100%/100%, top 98.7%/97.8% | `signoff` coverage |
+| DRC, LVS | clean | 0 DRC violations and LVS passed at every level | `signoff` drc, lvs |
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| core clock, setup at SS with extracted parasitics | no negative slack | slice +24.1 ps, hub +34.2 ps, top +29.3 ps (`signoff`); flat across the levels +27.6 ps in functional mode, +376.8 ps in shift mode | slice and hub e2eeco, top e2eecoeco2eco3 | `d026c1c` |
-| hold at FF with extracted parasitics | no negative slack | slice +9.4 ps, hub +9.0 ps, top +11.5 ps (`signoff`); flat +3.0 ps at FF, +26.3 ps at SS | as above, `make flat-timing` | `d026c1c` |
-| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` | `109ecb6` |
-| quad output rate | at least 0.99 a cycle | 1.0003 over cycles without a record (0.9767 over all cycles) | top bench `test=workload` | `109ecb6` |
-| write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs | `1869add` |
-| slice cells | about 22,000 | 22,296 after synthesis, window depth 8 | slice r6 | `2d53a56` |
-| hub cells | about 18,000 | 4,109 after synthesis | hub r6 | `2d53a56` |
-| top outline | 1.6:1 | 344.00 x 214.94 um, 1.600:1 | top pass4 | `a8045a9` |
-| utilization, routed | 54% slice, 56% hub | 52.2% and 53.3% (cells, taps and macros over the core) | `signoff` placement figures, slice and hub e2eeco | `d026c1c` |
-| channels between partitions | at most 12 um | 11.664 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels` on top e2eecoeco2eco3 | `d026c1c` |
-| SLVT share | at most 28% of cells | slice 0.11%, hub 0.62%, top 1.13% | `make check-vt` on the routed netlists of e2eeco and e2eecoeco2eco3 | `d026c1c` |
-| insertion delay, skew through both levels | at most 600 ps and 100 ps | 508.3 to 593.2 ps and 84.9 ps at SS, 319.8 to 383.9 ps and 64.1 ps at FF, in both modes | `make clock-insertion`, top e2eecoeco2eco3 with slice and hub e2eeco | `d026c1c` |
-| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 261.4 ps and **62.0 ps**, hub 158.9 ps and 38.5 ps | `signoff` clocks figures, e2eeco | `d026c1c` |
-| static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 2.07% on the worse rail (each slice at its own 44.7 mW) | `signoff` ir | `d026c1c` |
-| mutants | 26 of 30, 14 of 20 in control | slice 30/17, hub 29/17, top 26/19 | `signoff` mutants, in CI | `a1b121d` |
-| coverage | 90% of lines and branches | slice 100%/99.2%, hub 100%/100%, top 98.7%/97.8% | `signoff` coverage, in CI | `a1b121d` |
-| DRC, LVS | clean | 0 DRC violations and LVS passed at every level (slice and hub e2eeco, top e2eecoeco2eco3) | `signoff` drc, lvs | `d026c1c` |
+The SLVT share and the other project checks are in the call's step list
+([Closure at the specification's outline](runs/outline.rst)). The set of
+record before this one (slice and hub e2eeco, top e2eecoeco2eco3, `d026c1c`,
+on outlines over the die-area goals) is in [Rebuild](runs/rebuild.rst).
+
+## Late change
+
+Sample-rate quads keep their helper lanes (Specification, section Late
+change). The change is one term of the slice's window, taken on the closed
+slice r9-eco by `make slice-late-eco`. The stage finds the head quad's
+derivative and sample-rate bits in the routed slice by their register
+support and moves the four gates that read the derivative bit onto a spare
+`OR2x2` ([Late change on the closed slice](runs/late_change.rst)). The RTL,
+model and testbench changes are patches in `eco/` that `make eco-sources`
+applies to a copy of the sources.
+
+| figure | late change (r9-late) |
+|---|---|
+| cells added, removed, resized, moved | 0, 0, 0, 0 (base layers unchanged, sign-off `frozen`) |
+| cells reconnected | 5, 0.019% of the closed slice's 25,948 |
+| equivalence | with the patched RTL's synthesis, passed |
+| slice setup, hold | +33.7 ps, +4.2 ps |
+| flat setup, hold with the changed slice | +20.5 ps, +4.2 ps at FF |
+| clock through both levels | 491.0 to 586.8 ps, 95.8 ps at SS; 309.5 to 388.1 ps, 78.6 ps at FF |
+| top with the changed slice (sign-off) | setup +20.5 ps, hold +10.1 ps, IR drop 2.35%, DRC 0, LVS passed; frozen netlist, placement, pins and outline unchanged; top bench quad output rate 0.9997 over cycles without a record (0.976 over all) |
 
 ## Layout
 
 | level | outline | macros | pictures |
 |---|---|---|---|
-| `qcu_slice` | 162.00 x 69.66 um | six `fakeregfile_64x64` | [placed](runs/qcu_slice_place.png) (first outline), [routed](runs/qcu_slice_route.png) (e2eeco) |
-| `qcu_hub` | 62.21 x 55.62 um | one `fakeram_256x64` | [placed](runs/qcu_hub_place.png) (first outline), [routed](runs/qcu_hub_route.png) (e2eeco) |
-| `qcu_top` | 344.00 x 214.94 um | five `fakeregfile_128x64`, four slices, the hub | [placed](runs/qcu_top_place.png) (first outline), [routed](runs/qcu_top_route.png) (e2eecoeco2eco3) |
+| `qcu_slice` | 149.69 x 69.66 um | six `fakeregfile_64x64` | [routed](runs/qcu_slice_r9eco_route.png) (r9-eco) |
+| `qcu_hub` | 67.77 x 46.44 um | one `fakeram_256x64` | [routed](runs/qcu_hub_r9eco_route.png) (r9-eco) |
+| `qcu_top` | 319.38 x 205.76 um | five `fakeregfile_128x64`, four slices, the hub | [placed](runs/qcu_top_r9_place.png) (r9), [routed](runs/qcu_top_r9eco3_route.png) (r9-eco3) |
 
 ## Building
 
@@ -113,41 +104,50 @@ sign-off and is required.
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | `scripts/ci.sh`: lock, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
-| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions; then side by side their routed ECO runs `NAMEeco` and the top in `build/top/NAME` on the views of the partitions' routed run; then three routed ECO runs of the top on the views of the partitions' ECO runs, `NAMEeco`, `NAMEecoeco2` and `NAMEecoeco2eco3`, each after flat timing and clock insertion of the run before; the first two balance the top's clock branches against the partitions', the third takes the flat hold list), `signoff run --record` at every level (the partitions' beside the top's ECO runs), then flat timing, clock insertion, the SLVT share, the partition channels, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains beside the top's sign-off; each step passes or fails on its own. Every stage and ECO run is keyed by the content of its inputs, so a call that ended early, repeated with the same commit and build folder, goes on from the first step whose inputs changed or that never ended |
+| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions; then side by side their routed ECO runs `NAME-eco` and the top in `build/top/NAME` on the views of the partitions' routed run; then three routed ECO runs of the top, `NAME-eco1` to `NAME-eco3`, on the views of the partitions' ECO runs, each after flat timing and clock insertion of the run before; the first two balance the top's clock branches against the partitions', the third takes the flat hold list), `signoff run --record` at every level (the partitions' beside the top's ECO runs), then flat timing, clock insertion, the SLVT share, the partition channels and outline, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains beside the top's sign-off; then the late change (`NAME-late`), the closed top's GDS with the changed slice, the sign-off of both, and flat timing and clock insertion with the changed slice. Each step passes or fails on its own. Every stage and ECO run is keyed by the content of its inputs, so a call that ended early, repeated with the same commit and build folder, goes on from the first step whose inputs changed or that never ended |
 | `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
 | `make slice-finish`, `slice-views`, `slice-eco ECO_FROM=RUN` | routing to GDS, the timing views (one session a corner), and the routed ECO stage of a partition (`hub-` likewise); the slice's ECO also sizes up the buffers on its latest clock paths (`flow/eco_clock_latest.tcl`) |
 | `make top-finish PARTITION_RUN=RUN TOP_BUILD=DIR` | the top to GDS against the views of the partitions' run `RUN`; without `PARTITION_RUN` the top uses stand-in views drawn from the partitions' outlines |
 | `make top-eco TOP_ECO_FROM=DIR TOP_BUILD=DIR PARTITION_RUN=RUN` | the routed ECO stage on a copy of a routed top, with the top's clock steps; `QCU_ECO_HOLD_ENDPOINTS` names the hold endpoint files of both modes that `make flat-timing` writes, and `QCU_ECO_CLOCK_ARRIVALS` the clock arrival file of `make clock-insertion` |
+| `make eco-sources`, `slice-late-eco RUN=NAME ECO_FROM=RUN`, `top-late-gds` | the patched copy of the sources (`eco/*.patch`), the late change on a copy of the closed slice `RUN` with the patched RTL's synthesis beside it, and a copy of the closed top (`LATE_TOP_FROM`) whose GDS merges the changed slice |
+| `make handoff RUN=RUN SLICE_RUN=RUN TOP_BUILD=DIR` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the constraints of each mode and the scan chains of the top and both partitions in `build/handoff/`, with a manifest of sizes, checksums, runs and commits (`PARTITION_COMMIT`, `SLICE_COMMIT`, `TOP_COMMIT`); the top's own views are written against the delivered partition views ([Integration](doc/integration.rst)) |
 | `make flat-timing`, `clock-insertion` | flat timing of all levels in OpenSTA, and insertion and skew to every flop and macro clock pin through both levels, in both modes at SS and FF |
 | `make check-vt`, `check-channels`, `slice-check-routed`, `hub-check-routed` | the SLVT share of every level, the channels between partitions, and the floorplan and scan targets on the routed partitions |
 | `make sim-four-state`, `sim-scan`, `sim-scan-top` | the four-state reset simulation of the top, the scan shift through every chain of the placed partitions, and through the routed top's own nine chains |
 
-Build results go to `build/`, which is not committed. `make signoff RUN=e2e
-NUM_CORES=12` ran to its end on `d026c1c` with every step passed: both
-partitions' ECO runs (e2eeco) and the top's three ECO runs (e2eeco,
-e2eecoeco2, e2eecoeco2eco3) from the routed top, `SIGNOFF PASS` at every
-level, and flat timing, clock insertion, the SLVT share, the channels, the
-routed floorplan checks, the four-state simulation and the top's scan shift
-([Rebuild](runs/rebuild.rst), section "make signoff to its end on the same
-build folder"). That call took its two partition layouts and the top's
-layout by their keys from an earlier call on the same build folder, which had
-made them and the partitions' ECO runs from an empty folder in 1 h 37 min;
-from the end of the partitions' ECO runs this call took 4 h 08 min (20:58 to
-01:06 UTC) on 12 threads, so a call from an empty build folder takes about
-6 hours there.
+Build results go to `build/`, which is not committed. `make signoff RUN=r9
+NUM_CORES=12` ran its 19 steps of the closed design to their end in
+4 h 07 min on 12 threads (11:20 to 15:27 UTC), from the partitions' and the
+top's layouts, which it took by their keys, through the partitions' sign-off
+and the top's three ECO runs, sign-off and checks. The late change's stage
+took 43 min on 3 threads, and its two sign-off runs about 25 and 40 minutes
+side by side with the top's. The last call from an empty build folder
+(`d026c1c`, on the earlier outlines) made the partitions' layouts and ECO
+runs in 1 h 37 min, so a call from an empty build folder would take about
+6 h 30 min here; none has been made on these scripts.
 
-Four earlier calls each found a fault in the final scripts, each fixed
-before the next ([Rebuild](runs/rebuild.rst)): a flat hold endpoint that is
-an output port stopped the top's ECO (`e10e188`); a scan enable net that the
-ECO's slew step could not mend failed the top's electrical check
-(`e13538f`, which splits such a net); the router's DRT-1231 stop left the
-top's ECO with 466 violations (`f3a06e0`, which starts the round again in a
-new process); and the second ECO run left two clock leaves of the top's free
-registers 48 ps early, 100.7 ps of skew at SS (`d026c1c`). The earlier sets
-of record (slice and hub r6eco2 with top r6eco5, and before them pass3ecoc
-with pass4ecod) were reached stage by stage with the same make targets and
-earlier versions of the ECO script, on machines that were later replaced;
-`runs/closure.rst` and `runs/rebuild.rst` describe them.
+The first top ECO runs of this call (before `27b1d01`) made the top's clock
+skew worse round by round (127.6, 149.7, 153.4 ps at SS): the balance step
+took its target from a window that the same round was about to change, and
+its pad removal summed the wrong way
+([Closure at the specification's outline](runs/outline.rst), section "The
+top's clock ECO on the new outline"). Four calls before that each found a
+fault in the final scripts, each fixed before the next
+([Rebuild](runs/rebuild.rst)): a flat hold endpoint that is an output port
+stopped the top's ECO (`e10e188`); a scan enable net that the ECO's slew step
+could not mend failed the top's electrical check (`e13538f`); the router's
+DRT-1231 stop left the top's ECO with 466 violations (`f3a06e0`); and the
+second ECO run left two clock leaves of the top's free registers 48 ps early
+(`d026c1c`).
+
+## Release
+
+Release 1.0 is one `make signoff` from a clean checkout and an empty build
+folder on the release commit. It has not been made: the figures above come
+from a call that took its layouts by their keys, and the sign-off of the
+late change ran by hand, so no commit is named as 1.0 yet. The design is
+signed off at every level on the runs above, and the hand-off folder can be
+written from them with `make handoff`.
 
 ## Documents
 
@@ -160,27 +160,32 @@ sign-off figures in `runs/signoff.csv`.
 The records of this pass are [Closure at the specification's outline](runs/outline.rst)
 and, for the set of record, [Closing the open checks](runs/closure.rst).
 
-- **The top on the new outline is not signed off.** `make signoff RUN=r9`
-  laid it out (no global-route overflow, -4.0 ps of setup at global route)
-  and was in its ECO runs when this was written. Flat timing before the first
-  ECO run read functional setup +11.1 ps at SS and hold -1.0 ps at FF on one
-  endpoint (a reorder bank's address pin, on the ECO's list), with 148
-  endpoints under the hold margin against 1,212 in the set of record. The
-  slice's worst hold path read +4.3 ps in flat timing as alone. The top's
-  goal stays on the pending list until its sign-off.
-- **No `make signoff` from an empty build folder** has been made on the new
-  outline; the call above took its partition layouts by their keys from runs
-  made by hand on the same files.
-- **The late change** has its patches, review, patched testbench and
-  function sign-off configuration (`eco/`, `signoff/qcu_slice_eco.toml`),
-  but its ECO stage on the closed slice, the top's ECO configuration, the
-  hand-off target and the release are not done.
-
-- **Clock insertion margin.** Through both levels the latest sink is at
-  593.2 ps at SS (top e2eecoeco2eco3 with the e2eeco partitions), 6.8 ps
-  under 600 ps; it is the write clock pin of reorder buffer bank 4 on the
-  top. Skew is 84.9 ps at SS and 64.1 ps at FF; flat hold at FF has 3.0 ps
-  of margin ([Rebuild](runs/rebuild.rst)).
+- **The top misses the specification's 1.6:1 rectangle** at 319.38 x
+  205.76 um (1.552:1). Its height is the stack of two slices and the hub, so
+  1.6:1 needs 329.20 um of width, 9.8 um beyond the side margins and channel
+  that the trunk and port buffers use; that width would still lie under the
+  die-area goal (67,740 um2). It takes a new top layout and its ECO runs.
+  `make check-channels` fails on it since `e603050`, and `signoff/pending`
+  lists it; the call above ran the check before it read the outline
+  (`27b1d01`) and passed.
+- **No `make signoff` from an empty build folder** has been made on these
+  scripts, so release 1.0 is not made. The call above took its layouts by
+  their keys, and the late change's steps of `scripts/signoff.sh` ran by hand
+  on the same build folder.
+- **The hand-off** (`make handoff`, 29 files in `build/handoff/r9-late`)
+  checks its inputs' runs, commits and keys, but not that a run passed
+  sign-off, and it does not compare the partition cells inside the top's GDS
+  with the delivered partition GDS. The top's own LEF and Liberty views are
+  read by no sign-off check.
+- **Thin margins.** Skew through both levels is 95.8 ps at SS against
+  100 ps, and the latest sink (586.8 ps, reorder bank 4's write clock) lies
+  13.2 ps under 600 ps. Hold at FF has 4.3 ps in the slice and in flat
+  timing, and 3.6 ps in the hub. The partitions' hold margin is 8 ps in the
+  flow, so these are what remains after it at the sign-off corner.
+- The top's clock step does not count a clock driver that it sizes up as
+  moving the leaves below it. In r9-eco1 two free-tree drivers went from
+  `BUFx8` to `BUFx16f` and their leaves came 70 to 85 ps early, which the
+  second run padded; a third run has no arrivals to correct with.
 - The slice's own clock skew is 58.9 ps (run r9-eco; 62.0 ps in e2eeco)
   against the plan's 50 ps partition share; sign-off's partition limits
   pass. The tree step still balances its branches by a placement estimate
