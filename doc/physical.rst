@@ -98,6 +98,11 @@ the hub) are ceilings, and both outlines lie under them. The routed floorplan
 check holds each routed partition within half a point of its utilization, so
 that an outline that is too large fails as well as one that is too small.
 
+With these outlines the die is 4 + 149.69 + 12 + 149.69 + 4 = 319.38 um wide
+and 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6 = 205.76 um tall, 1.552:1. The
+slice kept its height while its width fell, so the die no longer meets the
+specification's 1.6:1 rectangle (Top-level Physical Design, section Outline).
+
 Slice floorplan
 ---------------
 

@@ -318,8 +318,8 @@ level balance's ``BUFx4`` took 22 ps past the latest branch, and the earliest
 is a merge buffer register of the top. The slice's worst hold path
 (``write_data[74]/SI``) reads +4.3 ps in flat
 timing, as it does in the slice alone, where the set of record had seen the
-flat figure 4 to 6 ps worse. The top's three ECO runs were still running
-when this record was written.
+flat figure 4 to 6 ps worse. The top's ECO runs follow in the next
+section.
 
 The top's clock ECO on the new outline
 --------------------------------------
@@ -376,3 +376,30 @@ so those leaves waited for the second run, which gave them one to three pads.
 Flat timing before the third run passed everything: functional setup
 +15.5 ps, hold +4.3 ps at FF, shift setup +310.3 ps, clock 490.9 to
 585.0 ps with 94.0 ps of skew at SS and 309.5 to 388.1 ps with 78.6 ps at FF.
+
+The third run took the seven flat hold endpoints under the top's 10 ps
+margin, sized 8 cells and added one delay cell. The call's own steps after it
+(``27b1d01``) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top r9-eco3 with slice and hub r9-eco
+   * - sign-off
+     - ``SIGNOFF PASS qcu_top``, 29 checks; setup +20.5 ps, hold +10.1 ps,
+       IR drop 2.34%, 24,368 placed cells, 0 DRC violations
+   * - flat timing
+     - functional setup +20.5 ps at SS, hold +4.3 ps at FF, shift setup
+       +310.4 ps
+   * - clock through both levels
+     - 490.9 to 586.8 ps, 95.8 ps at SS; 309.5 to 388.0 ps, 78.5 ps at FF
+   * - SLVT share
+     - slice 0.13%, hub 0.52%, top 0.77%
+   * - routed floorplan and scan, four-state simulation, top scan shift
+     - passed (8 slice chains of 637 flops, 9 top chains)
+
+The earliest sink at SS is a write pointer register of slice 0 and the
+latest the write clock pin of reorder bank 4. ``make check-channels`` passed
+in the call, whose script did not yet read the outline; at ``e603050`` it
+fails on the top's 1.552:1 die.
