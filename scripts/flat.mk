@@ -20,18 +20,22 @@ FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 .PHONY: flat-timing clock-insertion
 
+# The modes run side by side, each in a timer of its own; a mode that fails
+# fails the target once both have ended.
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
-	status=0; for mode in $(FLAT_MODES); do \
+	pids=; for mode in $(FLAT_MODES); do \
 	  $(FLAT_ENV) QCU_MODE=$$mode $(FLAT_STA) scripts/flat_timing.tcl \
-	    > $(FLAT_BUILD)/timing_$$mode.log 2>&1 || status=1; \
-	  grep '^flat: [A-Z]' $(FLAT_BUILD)/timing_$$mode.log; \
-	done; exit $$status
+	    > $(FLAT_BUILD)/timing_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(FLAT_MODES); do grep '^flat: [A-Z]' $(FLAT_BUILD)/timing_$$mode.log; done; \
+	exit $$status
 
 clock-insertion:
 	mkdir -p $(FLAT_BUILD)
-	status=0; for mode in $(FLAT_MODES); do \
+	pids=; for mode in $(FLAT_MODES); do \
 	  $(FLAT_ENV) QCU_MODE=$$mode $(FLAT_STA) scripts/clock_insertion.tcl \
-	    > $(FLAT_BUILD)/clock_$$mode.log 2>&1 || status=1; \
-	  grep '^flat: ' $(FLAT_BUILD)/clock_$$mode.log; \
-	done; exit $$status
+	    > $(FLAT_BUILD)/clock_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(FLAT_MODES); do grep '^flat: ' $(FLAT_BUILD)/clock_$$mode.log; done; \
+	exit $$status

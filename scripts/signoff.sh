@@ -80,24 +80,44 @@ start signoff_hub signoff run signoff/qcu_hub.toml -j $part_jobs -D run=$eco --r
 # first round repeats the slow clock nets and pads the branches not behind
 # them, the second pads those, and the third, given no clock arrivals, leaves
 # the branches as they are and takes the flat hold list.
+# The late change on the closed slice needs only the slice's ECO run, so it
+# is made beside the top's rounds, and its sign-off once the first round ends.
+late=${run}-late
+late_results=build/flow/qcu_slice/$late/results
+late_views=build/flow/qcu_slice/$late/views
+start slice_late make RUN=$late ECO_FROM=$eco NUM_CORES=$part_jobs slice-late-eco
+
 top_run=$top_build
 for round in eco1 eco2 eco3; do
   flat=$log/flat_before_$round
-  make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat flat-timing > $flat.log 2>&1
-  make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat clock-insertion >> $flat.log 2>&1
+  make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat flat-timing > $flat.log 2>&1 &
+  flat_pid=$!
+  make RUN=$eco TOP_BUILD=$top_build FLAT_BUILD=$flat clock-insertion > $flat.clock.log 2>&1
+  wait $flat_pid
   arrivals=$PWD/$flat/clock_func.txt
   [ $round = eco3 ] && arrivals=
   step top_$round make RUN=$eco TOP_CORES=$cores TOP_BUILD=$top_run-$round TOP_ECO_FROM=$top_build \
     PARTITION_RUN=$eco QCU_ECO_CLOCK_ARRIVALS=$arrivals \
     QCU_ECO_HOLD_ENDPOINTS="$PWD/$flat/hold_endpoints_func.txt $PWD/$flat/hold_endpoints_shift.txt" top-eco
   top_build=$top_run-$round
+  if [ $round = eco1 ]; then
+    finish slice_late
+    start signoff_slice_eco signoff run signoff/qcu_slice_eco.toml -j $part_jobs --record \
+      -D closed_run=$eco -D eco_run=$late
+  fi
 done
 top_results=$top_build/orfs/results/asap7/qcu_top/base
 finish signoff_slice signoff_hub
 
-# the sign-off command on the top, and beside it the project's own checks
+# the closed top with the changed slice merged into its GDS
+late_top=build/top/$late
+step top_late_gds make RUN=$late ECO_FROM=$eco TOP_BUILD=$late_top LATE_TOP_FROM=$top_build TOP_CORES=$cores top-late-gds
+
+# the sign-off command on the closed top and on the top with the changed
+# slice, side by side, and beside them the project's own checks
 views=$top_build/views
-start signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
+top_jobs=$(((cores + 1) / 2))
+start signoff_top signoff run signoff/qcu_top.toml -j $top_jobs --record \
   -D results=$top_results \
   -D slice_lef=$views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
   -D slice_slow_lib=$views/qcu_slice_slow.lib -D slice_fast_lib=$views/qcu_slice_fast.lib \
@@ -106,29 +126,7 @@ start signoff_top signoff run signoff/qcu_top.toml -j $cores --record \
   -D hub_typ_lib=$views/qcu_hub_typ.lib \
   -D slice_gds=build/flow/qcu_slice/$eco/results/6_final.gds \
   -D hub_gds=build/flow/qcu_hub/$eco/results/6_final.gds
-
-# the project's own checks
-step flat_timing make RUN=$eco TOP_BUILD=$top_build flat-timing
-step clock_insertion make RUN=$eco TOP_BUILD=$top_build clock-insertion
-step vt make RUN=$eco TOP_BUILD=$top_build check-vt
-step channels make RUN=$run TOP_BUILD=$top_build check-channels
-step slice_routed make RUN=$eco slice-check-routed
-step hub_routed make RUN=$eco hub-check-routed
-step four_state make sim-four-state
-step scan_top make TOP_BUILD=$top_build sim-scan-top
-
-finish signoff_top
-
-# the late change on the closed slice, and the closed top around it
-late=${run}-late
-late_results=build/flow/qcu_slice/$late/results
-late_views=build/flow/qcu_slice/$late/views
-step slice_late make RUN=$late ECO_FROM=$eco NUM_CORES=$cores slice-late-eco
-late_top=build/top/$late
-step top_late_gds make RUN=$late ECO_FROM=$eco TOP_BUILD=$late_top LATE_TOP_FROM=$top_build TOP_CORES=$cores top-late-gds
-start signoff_slice_eco signoff run signoff/qcu_slice_eco.toml -j $part_jobs --record \
-  -D closed_run=$eco -D eco_run=$late
-start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - part_jobs)) --record \
+start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - top_jobs > 0 ? cores - top_jobs : 1)) --record \
   -D results=$late_top/orfs/results/asap7/qcu_top/base -D closed_results=$top_results \
   -D slice_lef=$late_views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
   -D slice_slow_lib=$late_views/qcu_slice_slow.lib -D slice_fast_lib=$late_views/qcu_slice_fast.lib \
@@ -137,10 +135,21 @@ start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - part_jo
   -D hub_typ_lib=$views/qcu_hub_typ.lib \
   -D slice_gds=$late_results/6_final.gds \
   -D hub_gds=build/flow/qcu_hub/$eco/results/6_final.gds
+
+# the project's own checks
+step flat_timing make RUN=$eco TOP_BUILD=$top_build flat-timing
+step clock_insertion make RUN=$eco TOP_BUILD=$top_build clock-insertion
 late_flat="FLAT_BUILD=$log/flat_late QCU_SLICE_NETLIST=$late_results/6_final.v QCU_SLICE_SPEF=$late_results/6_final.spef"
 step flat_timing_late make RUN=$eco TOP_BUILD=$top_build $late_flat flat-timing
 step clock_insertion_late make RUN=$eco TOP_BUILD=$top_build $late_flat clock-insertion
-finish signoff_slice_eco signoff_top_eco
+step vt make RUN=$eco TOP_BUILD=$top_build check-vt
+step channels make RUN=$run TOP_BUILD=$top_build check-channels
+step slice_routed make RUN=$eco slice-check-routed
+step hub_routed make RUN=$eco hub-check-routed
+step four_state make sim-four-state
+step scan_top make TOP_BUILD=$top_build sim-scan-top
+
+finish signoff_slice_eco signoff_top signoff_top_eco
 
 echo "signoff: ${missed[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
