@@ -190,7 +190,7 @@ ci:
 images: slice-image hub-image top-image
 
 signoff:
-	RUN=$(RUN) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+	RUN=$(RUN) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) scripts/signoff.sh
 
 .PHONY: FORCE
 FORCE:
