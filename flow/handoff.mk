@@ -65,8 +65,9 @@ handoff_top_views = $(if $(handoff_changed_views),$(HANDOFF_DIR).top_views,$(TOP
 # the script makes a late change's key again from the same sources, files and
 # settings as flow/late_eco.mk
 TOP_MERGE_LOG = $(TOP_ORFS)/logs/asap7/qcu_top/base/6_1_merge.log
+SIGNOFF_REPORTS ?= build/signoff
 handoff_script = HANDOFF_DIR=$(HANDOFF_DIR) BUILD=$(BUILD) RUN=$(RUN) SLICE_RUN=$(SLICE_RUN) HUB_RUN=$(HUB_RUN) \
-	TOP_BUILD=$(TOP_BUILD) TOP_RESULTS=$(TOP_RESULTS) TOP_MERGE_LOG=$(TOP_MERGE_LOG) \
+	TOP_BUILD=$(TOP_BUILD) TOP_RESULTS=$(TOP_RESULTS) TOP_MERGE_LOG=$(TOP_MERGE_LOG) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) \
 	TOP_OWN_VIEWS=$(handoff_top_views) SLICE_COMMIT=$(SLICE_COMMIT) HUB_COMMIT=$(HUB_COMMIT) \
 	TOP_COMMIT=$(TOP_COMMIT) LATE_SOURCES='$(QCU_SLICE_RTL)' \
 	LATE_FILES='$(qcu_slice_SDC) $(qcu_slice_SETTINGS) $(LATE_SCRIPTS)' \

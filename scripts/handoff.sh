@@ -276,6 +276,29 @@ for block in $blocks; do
   fi
 done
 
+# sign-off of the delivered layouts
+# each level's GDS must be the one that a passed sign-off report judged. the
+# late change, and a top that merges it, are signed off under names of their
+# own.
+reports=${SIGNOFF_REPORTS:?}
+late_top=
+[ -e "$top_build.late.key" ] && late_top=$top_build
+declare -A gds=([qcu_slice]=$build/qcu_slice/${run[qcu_slice]}/results/6_final.gds
+  [qcu_hub]=$build/qcu_hub/${run[qcu_hub]}/results/6_final.gds [qcu_top]=$top_results/6_final.gds)
+declare -A report=([qcu_slice]=$reports/qcu_slice${late_run:+_eco}/report.json
+  [qcu_hub]=$reports/qcu_hub/report.json [qcu_top]=$reports/qcu_top${late_top:+_eco}/report.json)
+declare -A verdict release not_run
+for level in qcu_top $blocks; do
+  if ! fields=$(python3 scripts/signoff_report.py "${report[$level]}" "${gds[$level]}"); then
+    fail "$level: ${report[$level]} cannot be read as a sign-off of ${gds[$level]}"
+    continue
+  fi
+  read -r release[$level] listed not_run[$level] verdict[$level] <<< "$fields"
+  [ "${verdict[$level]}" = PASS ] || fail "$level: ${report[$level]} has the verdict ${verdict[$level]}, not PASS"
+  [ "$(sha256sum < "${gds[$level]}" | cut -d' ' -f1)" = "$listed" ] \
+    || fail "$level: ${gds[$level]} is not the GDS that ${report[$level]} judged"
+done
+
 if [ "$failed" -ne 0 ]; then
   echo "handoff: FAIL, nothing written to $out" >&2
   exit 1
@@ -343,6 +366,14 @@ views_check="partition views written by the view script and settings of the part
 if [ -n "$late_run" ]; then
   views_check="$views_check, by the views key of the hub's run and by the late change's key of the slice's"
 fi
+not_checked=("the content of the partition cells in the top's GDS" "the top's Liberty arcs against flat timing")
+without_release=()
+for level in qcu_top $blocks; do
+  [ "${release[$level]}" = true ] || without_release+=("$level")
+done
+if [ ${#without_release[@]} -gt 0 ]; then
+  not_checked+=("sign-off under the release bars, for ${without_release[*]}")
+fi
 {
   echo "# written by make handoff"
   echo
@@ -356,8 +387,8 @@ fi
   echo "liberty = \"one session a corner on the routed database with the layout flow's constraints, clock ports without a driving cell; the top's arcs through a partition come from the delivered view of that partition\""
   echo "sdc = \"read from the level's folder, since the top's mode files source constraints/qcu_top_common.sdc; the partitions' file takes its mode from SIGNOFF_MODE, and every mode file sources /opt/signoff/sdc.tcl for at_mean_arrival\""
   echo "lef = \"abstracts obstruct every layer that the level uses; the top's supply pins are the M7 to M9 strap ends at the die edge\""
-  echo "checked = [\"every file present and not empty\", \"ECO runs and late changes ended\", \"GDS and views not older than the routed database\", \"$views_check\", \"constraints of the given commits equal to the runs' own copies\", \"the top built on the delivered partition views, or on the closed slice's where a late change differs in its Liberty views alone\", \"the top's own views written from the delivered partition views\", \"the partition GDS that the top's GDS merged, by its merge log\"]"
-  echo "not_checked = [\"the content of the partition cells in the top's GDS\", \"the top's Liberty arcs against flat timing\", \"whether a run passed sign-off\"]"
+  echo "checked = [\"every file present and not empty\", \"ECO runs and late changes ended\", \"GDS and views not older than the routed database\", \"$views_check\", \"constraints of the given commits equal to the runs' own copies\", \"the top built on the delivered partition views, or on the closed slice's where a late change differs in its Liberty views alone\", \"the top's own views written from the delivered partition views\", \"the partition GDS that the top's GDS merged, by its merge log\", \"every level's GDS judged by a sign-off report with the verdict PASS, by the sha256 that the report lists\"]"
+  echo "not_checked = $(toml_list "${not_checked[@]}")"
   for level in qcu_top $blocks; do
     if [ $level = qcu_top ]; then
       level_run=$top_run level_commit=$top_commit folder=$top_build
@@ -378,6 +409,11 @@ fi
       [ ${#gds_notes[@]} -eq 0 ] || echo "gds_notes = $(toml_list "${gds_notes[@]}")"
     fi
     [ "$level" = qcu_slice ] && [ -n "$late_run" ] && echo "late_change_on = \"$closed_run\""
+    echo "signoff_report = \"${report[$level]}\""
+    echo "signoff_verdict = \"${verdict[$level]}\""
+    echo "signoff_release = ${release[$level]}"
+    not_run_list=${not_run[$level]#-}
+    echo "signoff_not_run = $(toml_list ${not_run_list//,/ })"
     echo "outline_um = ${outlines[$level]}"
     echo "scan_chain_lengths = ${scan_chains[$level]}"
   done
