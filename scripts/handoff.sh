@@ -299,6 +299,17 @@ for level in qcu_top $blocks; do
     || fail "$level: ${gds[$level]} is not the GDS that ${report[$level]} judged"
 done
 
+# partition cells in the top's GDS
+# every layer of each cell must cover the same area and carry the same labels
+# as the delivered partition GDS
+timeout 900 "${PYTHON_EXE:-python3}" scripts/compare_partition_gds.py "${gds[qcu_top]}" \
+  qcu_slice="${gds[qcu_slice]}" qcu_hub="${gds[qcu_hub]}"
+case $? in
+  0) ;;
+  124) fail "qcu_top: the comparison of its partition cells with the delivered GDS took over 900 s" ;;
+  *) fail "qcu_top: the partition cells in ${gds[qcu_top]} are not shown equal to the delivered partition GDS" ;;
+esac
+
 if [ "$failed" -ne 0 ]; then
   echo "handoff: FAIL, nothing written to $out" >&2
   exit 1
@@ -351,22 +362,11 @@ for level in qcu_top $blocks; do
   fi
 done
 
-# a partition cell in the top's GDS that is not the delivered layout is
-# stated in the manifest and on the terminal, since the top's layout is
-# delivered as it was closed
-gds_notes=()
-for block in $blocks; do
-  if [ "${merged[$block]}" != "${run[$block]}" ]; then
-    gds_notes+=("the $block cells in qcu_top.gds are the layout of run ${merged[$block]}, not of the delivered run ${run[$block]}")
-    echo "handoff: note: ${gds_notes[-1]}" >&2
-  fi
-done
-
 views_check="partition views written by the view script and settings of the partition's commit"
 if [ -n "$late_run" ]; then
   views_check="$views_check, by the views key of the hub's run and by the late change's key of the slice's"
 fi
-not_checked=("the content of the partition cells in the top's GDS" "the top's Liberty arcs against flat timing")
+not_checked=("the top's Liberty arcs against flat timing")
 without_release=()
 for level in qcu_top $blocks; do
   [ "${release[$level]}" = true ] || without_release+=("$level")
@@ -387,7 +387,7 @@ fi
   echo "liberty = \"one session a corner on the routed database with the layout flow's constraints, clock ports without a driving cell; the top's arcs through a partition come from the delivered view of that partition\""
   echo "sdc = \"read from the level's folder, since the top's mode files source constraints/qcu_top_common.sdc; the partitions' file takes its mode from SIGNOFF_MODE, and every mode file sources /opt/signoff/sdc.tcl for at_mean_arrival\""
   echo "lef = \"abstracts obstruct every layer that the level uses; the top's supply pins are the M7 to M9 strap ends at the die edge\""
-  echo "checked = [\"every file present and not empty\", \"ECO runs and late changes ended\", \"GDS and views not older than the routed database\", \"$views_check\", \"constraints of the given commits equal to the runs' own copies\", \"the top built on the delivered partition views, or on the closed slice's where a late change differs in its Liberty views alone\", \"the top's own views written from the delivered partition views\", \"the partition GDS that the top's GDS merged, by its merge log\", \"every level's GDS judged by a sign-off report with the verdict PASS, by the sha256 that the report lists\"]"
+  echo "checked = [\"every file present and not empty\", \"ECO runs and late changes ended\", \"GDS and views not older than the routed database\", \"$views_check\", \"constraints of the given commits equal to the runs' own copies\", \"the top built on the delivered partition views, or on the closed slice's where a late change differs in its Liberty views alone\", \"the top's own views written from the delivered partition views\", \"the partition GDS that the top's GDS merged, by its merge log\", \"every level's GDS judged by a sign-off report with the verdict PASS, by the sha256 that the report lists\", \"the partition cells in the top's GDS equal to the delivered partition GDS on every layer, by area and labels\"]"
   echo "not_checked = $(toml_list "${not_checked[@]}")"
   for level in qcu_top $blocks; do
     if [ $level = qcu_top ]; then
@@ -406,7 +406,6 @@ fi
       echo "views_written_with = $(toml_runs run)"
       echo "views_folder = \"$top_views\""
       echo "gds_merges = $(toml_runs merged)"
-      [ ${#gds_notes[@]} -eq 0 ] || echo "gds_notes = $(toml_list "${gds_notes[@]}")"
     fi
     [ "$level" = qcu_slice ] && [ -n "$late_run" ] && echo "late_change_on = \"$closed_run\""
     echo "signoff_report = \"${report[$level]}\""
