@@ -391,19 +391,68 @@ for the mean clock arrival.
 
 ``manifest.toml`` names, for every file, its level, view, corner or modes,
 size, sha256, run, commit and source. It also gives each level's run, commit,
-outline and chain lengths, and lists what the target checks and what it does
-not.
+outline, chain lengths and sign-off report, with the report's verdict, its
+release flag and the checks that it did not run, and lists what the target
+checks and what it does not.
+
+Every delivered layout must have passed sign-off. The target reads the
+``report.json`` of each level's report in ``build/signoff``
+(``SIGNOFF_REPORTS`` to change it), and the report's verdict must be
+``PASS``. The sha256 that the report's inputs give for the level's GDS, by the
+same path, must equal that of the delivered file. The report's release flag
+and its list of checks not run are copied into the manifest. Nothing else of
+the report is read, and no sign-off check is run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - report
+     - used when
+   * - ``qcu_slice``
+     - ``qcu_slice``
+     - ``SLICE_RUN`` is a routed or ECO run
+   * - ``qcu_slice``
+     - ``qcu_slice_eco``
+     - ``SLICE_RUN`` is a late change
+   * - ``qcu_hub``
+     - ``qcu_hub``
+     - always
+   * - ``qcu_top``
+     - ``qcu_top``
+     - ``TOP_BUILD`` is a routed top
+   * - ``qcu_top``
+     - ``qcu_top_eco``
+     - ``TOP_BUILD`` is a copy made by ``make top-late-gds``
+
+The ``qcu_slice`` and ``qcu_hub`` cells in the top's GDS must also be the
+delivered partition layouts. The target reads both files in KLayout and
+compares each cell with the top cell of the partition's GDS on every layer
+and datatype that either file uses. The XOR of the two cells' shapes, taken
+through the hierarchy, must be empty, and both must carry the same labels at
+the same positions. The top's merge writes each standard cell's shapes into
+that cell once for every GDS that holds it (twice or three times in top
+r9-late), so shapes and labels that are repeated count once. Like the other
+checks, the comparison runs before the top's views are written and again
+before the copy. It took 36 s for both cells of top r9-late, and it fails
+after 900 s.
 
 The late change of the closed slice (``make slice-late-eco``) is delivered
-with the hub and the top as they were closed. ``SLICE_RUN`` names the late
-change's run and ``SLICE_COMMIT`` its commit, while ``RUN`` and
-``PARTITION_COMMIT`` stay those of the closed partitions. ``HUB_RUN`` and
+with the hub and the top as they were closed, and the top's GDS is merged
+again with the changed slice by ``make top-late-gds``. ``SLICE_RUN`` names
+the late change's run and ``SLICE_COMMIT`` its commit, while ``RUN`` and
+``PARTITION_COMMIT`` stay those of the closed partitions. ``TOP_BUILD`` names
+the copy of the closed top that ``make top-late-gds`` wrote. ``HUB_RUN`` and
 ``HUB_COMMIT`` exist in the same way. The folder is then named after the late
 change's run::
 
-   make handoff RUN=r9-eco SLICE_RUN=r9-late TOP_BUILD=build/top/r9-eco3 \
-     PARTITION_COMMIT=eea7de7 SLICE_COMMIT=edc2e44 \
+   make handoff RUN=r9-eco SLICE_RUN=r9-late TOP_BUILD=build/top/r9-late \
+     PARTITION_COMMIT=eea7de7 SLICE_COMMIT=<commit of the late change> \
      TOP_COMMIT=<commit of the top's ECO runs>
+
+The closed top itself (``TOP_BUILD=build/top/r9-eco3``) cannot be delivered
+with the late change, because its ``qcu_slice`` cell is the layout of the
+closed slice, which differs from r9-late on M1 to M6 and V1 to V5.
 
 The late change's views are written inside its own recipe and have no views
 key. The target makes the late change's key again instead, from the routed
@@ -415,16 +464,21 @@ delivered partition views into a folder beside the hand-off folder, with
 ``.top_views`` added to its name, and the closed top's folder is only read.
 The manifest gives, for the top, the partition runs that its database was
 built on, those that its views were written with, and those whose GDS its
-layout merged, as named in its merge log. ``make top-late-gds`` copies the closed top and merges the changed slice
-into its GDS, so ``TOP_BUILD`` names that copy for a delivery with the late
-change, and the manifest names the slice run that its GDS merged.
+layout merged, as named in its merge log.
 
 The delivery of record is ``make handoff RUN=r9-eco SLICE_RUN=r9-late
 TOP_BUILD=build/top/r9-late PARTITION_COMMIT=eea7de7 SLICE_COMMIT=beb8865
 TOP_COMMIT=27b1d01``. It wrote 29 files into ``build/handoff/r9-late``: the
 top r9-eco3 with the r9-late slice merged into its GDS, the slice r9-late
 and the hub r9-eco, and the top's views written with slice r9-late and hub
-r9-eco.
+r9-eco. That folder was written before the target read the sign-off reports
+and compared the partition cells. The same call with both checks passed
+into another folder, on reports ``qcu_top_eco``, ``qcu_slice_eco`` and
+``qcu_hub``, and wrote the same files except the top's Liberty views. In
+those, the ``clk`` and ``apb_pclk`` arcs of some pins stand in the other
+order (48 lines in each view, with the same arcs), so their sha256 differ
+from those of ``build/handoff/r9-late``. Two such calls with ``TOP_CORES=2``
+wrote the same views.
 
 The target fails with a message, and writes nothing, when any of these
 holds:
@@ -445,6 +499,12 @@ holds:
   view differs from the top's copy, or their key does not hold the delivered
   partition views
 - the top's merge log is missing or does not name one GDS of each partition
+- a level's sign-off report is missing, cannot be read or does not list the
+  level's GDS, its verdict is not ``PASS``, or the sha256 that it lists
+  differs from the delivered GDS
+- a partition cell in the top's GDS differs from the delivered partition GDS
+  in area or labels on any layer (the message names the first), or the
+  comparison does not end
 
 Not checked
 -----------
@@ -461,8 +521,10 @@ Not checked
 - The partitions' hold margins at FF (+4.3 ps slice, +3.6 ps hub, r9-eco)
   lie within the 4 to 6 ps by which flat timing has read a partition's own
   hold paths worse than the partition alone.
-- The partition layouts that the top's GDS merges are not compared with the
-  partition GDS in the hand-off folder.
+- The sign-off reports of the delivery of record ran without ``--release``,
+  so none of its levels has been held to the release bars.
+- Of each sign-off report, only the GDS is compared with the delivered file.
+  The netlists, views and constraints that a report also lists are not.
 - Everything that rests on the memory models, as listed above.
 
 Rules for the cluster

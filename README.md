@@ -173,10 +173,12 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   their keys, and the late change's steps of `scripts/signoff.sh` ran by hand
   on the same build folder.
 - **The hand-off** (`make handoff`, 29 files in `build/handoff/r9-late`)
-  checks its inputs' runs, commits and keys, but not that a run passed
-  sign-off, and it does not compare the partition cells inside the top's GDS
-  with the delivered partition GDS. The top's own LEF and Liberty views are
-  read by no sign-off check.
+  checks its inputs' runs, commits and keys, that every level's GDS is the
+  one that its sign-off report judged with `SIGNOFF PASS`, and that the
+  partition cells inside the top's GDS equal the delivered partition GDS on
+  every layer. That folder was written before the last two checks, which the
+  same call passes. The reports ran without `--release`, and the top's own
+  LEF and Liberty views are read by no sign-off check.
 - **Thin margins.** Skew through both levels is 95.8 ps at SS against
   100 ps, and the latest sink (586.8 ps, reorder bank 4's write clock) lies
   13.2 ps under 600 ps. Hold at FF has 4.3 ps in the slice and in flat
