@@ -59,7 +59,9 @@ set trunk {}
 for {set y 8.0} {$y < $channel_y - 10.0} {set y [expr {$y + 45.0}]} {
   lappend trunk [list 1.0 $y]
 }
-for {set x 40.0} {$x < $hub_east - 10.0} {set x [expr {$x + 45.0}]} {
+# a buffer closer than half a step to the one at the hub's east end would only
+# add a stage, which on the 1.6:1 die put 19 ps on every branch
+for {set x 40.0} {$x < $hub_east - 22.5} {set x [expr {$x + 45.0}]} {
   lappend trunk [list $x $channel_y]
 }
 lappend trunk [list $hub_east $channel_y]
