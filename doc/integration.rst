@@ -509,10 +509,8 @@ holds:
 Not checked
 -----------
 
-- The delivered top r9-eco3 is 1.552:1, not the specification's 1.6:1, so a
-  cluster floorplan drawn for a 1.6:1 unit must allow for a die 9.8 um
-  narrower. The flow now draws the 1.6:1 die (329.216 x 205.76 um, Top-level
-  Physical Design, section Outline), and no top on it has been delivered.
+- The top is 1.552:1, not the specification's 1.6:1, so a cluster floorplan
+  drawn for a 1.6:1 unit must allow for a die 9.8 um narrower.
 - The top's LEF and Liberty views are read by no sign-off check, and their
   arcs have not been compared with flat timing. The Liberty views of every
   level are written with the layout flow's constraints, which time both

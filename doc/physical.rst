@@ -98,13 +98,10 @@ the hub) are ceilings, and both outlines lie under them. The routed floorplan
 check holds each routed partition within half a point of its utilization, so
 that an outline that is too large fails as well as one that is too small.
 
-With these outlines the die is 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6 =
-205.76 um tall, the stack of two slices and the hub, and 1.6 x 205.76 =
-329.216 um wide, the specification's 1.6:1 rectangle (67,740 um2). Two slices
-with their 12 um channel take 311.38 um of that width, which leaves margins of
-about 8.9 um at the west and east edges (Top-level Physical Design, section
-Outline). The signed-off top of run r9 was laid out before this at
-4 + 149.69 + 12 + 149.69 + 4 = 319.38 um, 1.552:1.
+With these outlines the die is 4 + 149.69 + 12 + 149.69 + 4 = 319.38 um wide
+and 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6 = 205.76 um tall, 1.552:1. The
+slice kept its height while its width fell, so the die no longer meets the
+specification's 1.6:1 rectangle (Top-level Physical Design, section Outline).
 
 Slice floorplan
 ---------------

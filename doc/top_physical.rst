@@ -23,40 +23,34 @@ utilization the slice is 149.69 x 69.66 um and the hub 67.77 x 46.44 um.
    * - quantity
      - derivation
      - value
+   * - die width
+     - 4 + 149.688 + 12 + 149.688 + 4
+     - 319.38 um
    * - die height
      - 6 + 69.66 + 4 + 46.44 + 4 + 69.66 + 6
      - 205.76 um
-   * - die width
-     - 1.6 x 205.76
-     - 329.216 um
    * - aspect ratio
-     - 329.216 / 205.76
-     - 1.600:1
-   * - die area
-     - 329.216 x 205.76
-     - 67,740 um2, under the 69,700 um2 goal
-   * - core, as configured
-     - die inset by 0.54 um (two rows) on each side
-     - 328.136 x 204.68 um
+     - 319.38 / 205.76
+     - 1.552:1
+   * - core
+     - die inset by 0.54 um (two rows)
+     - 318.28 x 204.66 um
 
-The die's height is the stack of two slices and the hub with their channels,
-and its width follows from the specification's 1.6:1 rectangle. The two slice
-columns with the 12 um channel between them take 311.38 um and are centred, so
-the west and east margins are about 8.9 um. They hold the clock trunk, which
-climbs the west margin, and the buffers of the spine band's ports. The 6 um
-margins at the north and south edges hold the buffers of the core interface
-ports. The 12 um channel between the two slices of a row and the 4 um
-channels between the hub and the slices are plain channels.
-``flow/qcu_top/config.mk`` derives the die from the partitions' LEF, and
-``make check-channels`` holds the routed top to 1.6:1 within 0.005.
+The 4 um margins at the west and east edges hold the clock trunk and the port
+buffers, and the 6 um margins at the north and south edges hold the buffers
+of the core interface ports. The 12 um channel between the two slices of a
+row and the 4 um channels between the hub and the slices are plain channels.
 
-The top of run r9, the set of record, was laid out before this outline, at
-4 + 149.69 + 12 + 149.69 + 4 = 319.38 um wide (1.552:1), with 4 um margins at
-the west and east edges. The earlier outlines were 344.00 x 214.94 um (the
-set of record at ``d026c1c``, 1.600:1) and, from the slices' synthesized
-area, 329.20 x 205.76 um. The placed channel between the two slices of a row
-is under 12 um, because partition positions are rounded to the 0.432 um grid
-below.
+The die misses the specification's 1.6:1 rectangle. Its height is the stack
+of two slices and the hub, so 1.6:1 needs a width of 329.20 um, 9.8 um more
+than two slices with their channel and margins. That width would lie under
+the die-area goal (67,740 um2 against 69,700 um2), but it widens the side
+margins beyond what the trunk and port buffers use, and the top was laid out
+at the narrower width (run r9). The earlier outlines were 344.00 x 214.94 um
+(the set of record at ``d026c1c``, 1.600:1) and, from the slices'
+synthesized area, 329.20 x 205.76 um. The placed channel between the two
+slices of a row is under 12 um, because partition positions are rounded to
+the 0.432 um grid below.
 
 Partition placement
 -------------------
@@ -77,31 +71,29 @@ The script fails when a channel between partitions is wider than 12 um.
      - edge toward the spine
    * - ``u_slice0``
      - MX
-     - (9.072, 130.14)
+     - (3.888, 130.14)
      - south
    * - ``u_slice1``
      - MX
-     - (170.640, 130.14)
+     - (165.456, 130.14)
      - south
    * - ``u_slice2``
      - R0
-     - (9.072, 5.94)
+     - (3.888, 5.94)
      - north
    * - ``u_slice3``
      - R0
-     - (170.640, 5.94)
+     - (165.456, 5.94)
      - north
    * - ``u_hub``
      - R0
-     - (28.944, 79.68)
+     - (23.760, 79.68)
      -
 
-The origins are those of the floorplan that ``make top-sources`` wrote on the
-routed partitions of run r9 (top build ``fp16``). The west slices start at
-9.072 um, the grid point nearest to centring the two columns. The east slices
-start at the last grid point that keeps the channel within 12 um, which leaves
-a channel of 11.880 um and an east margin of 8.888 um. The hub stands 20 um in
-from the west slices' edge. Every west port (test, APB and
+The west slices start at 3.888 um, the nearest grid point to 4 um. The east
+slices start at the last grid point that keeps the channel within 12 um,
+which leaves a channel of 11.880 um and an east margin of 4.232 um. The hub
+stands 20 um in from the west slices' edge. Every west port (test, APB and
 rasterizer) enters the spine band beside it, and with the hub flush at 4 um
 those ports and their registers reached the spine only through the 4 um
 channels, which the first global route of the top could not clear. The north
@@ -115,9 +107,8 @@ Reorder buffer row
 The five ``fakeregfile_128x64`` banks (8.36 x 33.60 um) stand in one row. The
 row is centred between the merge outputs of the west slices and those of the
 east slices. The floorplan script takes the mean position of each group's
-``out_`` pins and rounds their midpoint to a multiple of 25 um, so that the
-row falls between two bump columns. The outputs meet at 209.6 um on the
-1.6:1 die (204.4 um in run r9), so the row is centred at 200 um in both.
+``out_`` pins and rounds their midpoint to a multiple of 25 um (225 um), so
+that the row falls between two bump columns.
 The row is centred vertically on the die, which lies between two bump rows.
 All bank pins are on the west edge on M4, so banks 0, 2 and 4 are mirrored
 (MY). Banks 0 and 1 and banks 2 and 3 face one shared pin channel each, and
@@ -129,10 +120,9 @@ bank 4 faces its own channel on its east side.
    * - quantity
      - value
    * - row width
-     - 5 x 8.36 + 3 x 5.40 = 58.00 um with bank 4's channel; the banks stand
-       from 171.07 to 223.71 um (run r9 and the 1.6:1 floorplan alike)
+     - 5 x 8.36 + 3 x 5.40 = 58.00 um, from 196.13 to 254.13 um
    * - row height
-     - 33.60 um, from 86.16 to 119.76 um
+     - 33.60 um, from 90.72 to 124.32 um
    * - pin channel
      - 5.40 um, for the write data, read data and address registers of two banks
    * - orientations, west to east

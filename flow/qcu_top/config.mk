@@ -45,13 +45,8 @@ export SYNTH_ARGS = -noabc
 # floorplan
 SLICE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
 HUB_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(HUB_LEF) 2>/dev/null)
-# The die is the specification's 1.6:1 rectangle. Its height is the stack of
-# two slices and the hub with their channels and edge margins, and its width
-# follows from the ratio. The floorplan centres the two slice columns with the
-# 12 um channel between them, which leaves about 8.9 um at the west and east
-# edges for the clock trunk and the port buffers.
+DIE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 4 + $$1 + 12 + $$1 + 4}')
 DIE_HEIGHT := $(shell echo $(SLICE_SIZE) $(HUB_SIZE) | awk '{printf "%.3f", 6 + $$2 + 4 + $$4 + 4 + $$2 + 6}')
-DIE_WIDTH := $(shell echo $(DIE_HEIGHT) | awk '{printf "%.3f", 1.6 * $$1}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0.54 0.54 $(shell echo $(DIE_WIDTH) $(DIE_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
 export FOOTPRINT_TCL = flow/qcu_top/floorplan.tcl

@@ -39,11 +39,7 @@ if {[instances_of qcu_hub] ne {u_hub}} {
 lassign [size_of qcu_slice] slice_width slice_height
 lassign [size_of qcu_hub] hub_width hub_height
 
-# the two slice columns and their 12 um channel are centred across the die
-set west_x [expr {$column * round(($die_width - 2 * $slice_width - 12.0) / 2 / $column)}]
-if {$west_x < 4.0} {
-  error "floorplan: die $die_width um leaves [format %.3f $west_x] um west of the slices, under 4 um"
-}
+set west_x [expr {$column * round(4.0 / $column)}]
 set east_x [expr {$column * floor(($west_x + $slice_width + 12.0) / $column)}]
 set south_y [expr {$row_height * round(6.0 / $row_height)}]
 set hub_y [expr {$row_height * round(($south_y + $slice_height + 4.0) / $row_height)}]
