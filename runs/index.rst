@@ -765,6 +765,32 @@ are empty where the run stopped before the stage that measures them.
      - 24,368
      - 4,501.5
      - :doc:`late_change`
+   * - top fp16 (1.6:1 die)
+     - ``ecdcb00``
+     - top
+     - global route on the routed partitions of r9; the congestion pass sent
+       a reorder bank's read net around the south slice
+     - -136.0
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - :doc:`aspect`
+   * - ``make signoff RUN=r10`` (1.6:1 die)
+     - ``c545224``
+     - all
+     - from an empty build folder; stopped at the top's global route after
+       the tree step put every branch 19 ps late (one trunk stage too many)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`aspect`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.
