@@ -30,10 +30,10 @@ partitions' layouts, their ECO runs and the top's layout by their keys from
 an earlier call on the same build folder (`eea7de7`). The late change's
 stage and sign-off ran by hand with the commands of `scripts/signoff.sh`, at
 `beb8865` to `2ed1ead`, on the same build folder, and the hand-off folder was
-written from those runs (`990484a`). No call has run from an
-empty build folder on these scripts, and release 1.0 has not been made
-(section Release). The top is 1.552:1, not the specification's 1.6:1 (section
-Open).
+written from those runs (`990484a`). The first call from an empty build
+folder on these scripts, the release call r10, is under way and release 1.0
+is not yet named (section Release). The top is 1.552:1, not the
+specification's 1.6:1 (section Open).
 
 ## Targets and results
 
@@ -102,52 +102,31 @@ sign-off and is required.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: runs `make ci` |
-| `make ci` | `scripts/ci.sh`: lock, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with the floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
-| `make signoff RUN=NAME` | `scripts/signoff.sh`: every level to GDS (the partitions; then side by side their routed ECO runs `NAME-eco` and the top in `build/top/NAME` on the views of the partitions' routed run; then three routed ECO runs of the top, `NAME-eco1` to `NAME-eco3`, on the views of the partitions' ECO runs, each after flat timing and clock insertion of the run before; the first two balance the top's clock branches against the partitions', the third takes the flat hold list), `signoff run --record` at every level (the partitions' beside the top's ECO runs), then flat timing, clock insertion, the SLVT share, the partition channels and outline, the routed floorplan checks, the four-state simulation and the scan shift through the top's chains beside the top's sign-off; then the late change (`NAME-late`), the closed top's GDS with the changed slice, the sign-off of both, and flat timing and clock insertion with the changed slice. Each step passes or fails on its own. Every stage and ECO run is keyed by the content of its inputs, so a call that ended early, repeated with the same commit and build folder, goes on from the first step whose inputs changed or that never ended |
-| `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-report`, `-check`, `-image` and `-early` stop elsewhere |
-| `make slice-finish`, `slice-views`, `slice-eco ECO_FROM=RUN` | routing to GDS, the timing views (one session a corner), and the routed ECO stage of a partition (`hub-` likewise); the slice's ECO also sizes up the buffers on its latest clock paths (`flow/eco_clock_latest.tcl`) |
-| `make top-finish PARTITION_RUN=RUN TOP_BUILD=DIR` | the top to GDS against the views of the partitions' run `RUN`; without `PARTITION_RUN` the top uses stand-in views drawn from the partitions' outlines |
-| `make top-eco TOP_ECO_FROM=DIR TOP_BUILD=DIR PARTITION_RUN=RUN` | the routed ECO stage on a copy of a routed top, with the top's clock steps; `QCU_ECO_HOLD_ENDPOINTS` names the hold endpoint files of both modes that `make flat-timing` writes, and `QCU_ECO_CLOCK_ARRIVALS` the clock arrival file of `make clock-insertion` |
-| `make eco-sources`, `slice-late-eco RUN=NAME ECO_FROM=RUN`, `top-late-gds` | the patched copy of the sources (`eco/*.patch`), the late change on a copy of the closed slice `RUN` with the patched RTL's synthesis beside it, and a copy of the closed top (`LATE_TOP_FROM`) whose GDS merges the changed slice |
-| `make handoff RUN=RUN SLICE_RUN=RUN TOP_BUILD=DIR` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the constraints of each mode and the scan chains of the top and both partitions in `build/handoff/`, with a manifest of sizes, checksums, runs and commits (`PARTITION_COMMIT`, `SLICE_COMMIT`, `TOP_COMMIT`); the top's own views are written against the delivered partition views ([Integration](doc/integration.rst)) |
-| `make flat-timing`, `clock-insertion` | flat timing of all levels in OpenSTA, and insertion and skew to every flop and macro clock pin through both levels, in both modes at SS and FF |
-| `make check-vt`, `check-channels`, `slice-check-routed`, `hub-check-routed` | the SLVT share of every level, the channels between partitions, and the floorplan and scan targets on the routed partitions |
-| `make sim-four-state`, `sim-scan`, `sim-scan-top` | the four-state reset simulation of the top, the scan shift through every chain of the placed partitions, and through the routed top's own nine chains |
+| `.ci/run` | the test command: `make ci` runs the lock check, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with its floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
+| `make signoff RUN=NAME NUM_CORES=N` | every level to GDS and through its ECO runs, `signoff run --record` at every level, the late change and the closed top around it with their sign-off, and the project's own checks (`scripts/signoff.sh`); `RELEASE=1` adds `--release` to every sign-off run |
+| `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-finish`, `-views`, `-eco` and `-image` stop elsewhere |
+| `make slice-late-eco`, `top-late-gds` | the late change on a copy of the closed slice, and the closed top's GDS with the changed slice |
+| `make handoff` | the delivery folder in `build/handoff/` with its manifest ([Integration](doc/integration.rst)) |
+| `make flat-timing`, `clock-insertion`, `check-vt`, `check-channels` | flat timing over all levels, the clock through both levels, the SLVT share, and the top's outline and channels |
 
-Build results go to `build/`, which is not committed. `make signoff RUN=r9
-NUM_CORES=12` ran its 19 steps of the closed design to their end in
-4 h 07 min on 12 threads (11:20 to 15:27 UTC), from the partitions' and the
-top's layouts, which it took by their keys, through the partitions' sign-off
-and the top's three ECO runs, sign-off and checks. The late change's stage
-took 43 min on 3 threads, and its two sign-off runs about 25 and 40 minutes
-side by side with the top's. The last call from an empty build folder
-(`d026c1c`, on the earlier outlines) made the partitions' layouts and ECO
-runs in 1 h 37 min, so a call from an empty build folder would take about
-6 h 30 min here; none has been made on these scripts.
-
-The first top ECO runs of this call (before `27b1d01`) made the top's clock
-skew worse round by round (127.6, 149.7, 153.4 ps at SS): the balance step
-took its target from a window that the same round was about to change, and
-its pad removal summed the wrong way
-([Closure at the specification's outline](runs/outline.rst), section "The
-top's clock ECO on the new outline"). Four calls before that each found a
-fault in the final scripts, each fixed before the next
-([Rebuild](runs/rebuild.rst)): a flat hold endpoint that is an output port
-stopped the top's ECO (`e10e188`); a scan enable net that the ECO's slew step
-could not mend failed the top's electrical check (`e13538f`); the router's
-DRT-1231 stop left the top's ECO with 466 violations (`f3a06e0`); and the
-second ECO run left two clock leaves of the top's free registers 48 ps early
-(`d026c1c`).
+`make signoff` runs its levels side by side: the partitions, then their ECO
+runs beside the top's layout, then the top's three ECO runs, each after flat
+timing and clock insertion of the run before, with the partitions' sign-off
+and the late change beside them, and last the two top sign-offs beside the
+project's checks. Every stage is keyed by the content of its inputs, so a call
+that ended early goes on from the first step whose inputs changed. Build
+results go to `build/`, which is not committed. The history of the calls
+before this one is in [Closure at the specification's
+outline](runs/outline.rst) and [Rebuild](runs/rebuild.rst).
 
 ## Release
 
 Release 1.0 is one `make signoff` from a clean checkout and an empty build
-folder on the release commit. It has not been made: the figures above come
-from a call that took its layouts by their keys, and the sign-off of the
-late change ran by hand, so no commit is named as 1.0 yet. The design is
-signed off at every level on the runs above, and the hand-off folder can be
-written from them with `make handoff`.
+folder on the release commit, with `RELEASE=1` so that every sign-off run is
+held to the command's release bars. The call `make signoff RUN=r10
+NUM_CORES=12 RELEASE=1` on `c1b538d` started at 18:40 UTC in a clean clone
+with an empty build folder. It is the first such call on these scripts, and
+no commit is named as 1.0 until its figures are recorded.
 
 ## Documents
 
@@ -162,16 +141,26 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
 
 - **The top misses the specification's 1.6:1 rectangle** at 319.38 x
   205.76 um (1.552:1). Its height is the stack of two slices and the hub, so
-  1.6:1 needs 329.20 um of width, 9.8 um beyond the side margins and channel
-  that the trunk and port buffers use; that width would still lie under the
-  die-area goal (67,740 um2). It takes a new top layout and its ECO runs.
-  `make check-channels` fails on it since `e603050`, and `signoff/pending`
-  lists it; the call above ran the check before it read the outline
-  (`27b1d01`) and passed.
-- **No `make signoff` from an empty build folder** has been made on these
-  scripts, so release 1.0 is not made. The call above took its layouts by
-  their keys, and the late change's steps of `scripts/signoff.sh` ran by hand
-  on the same build folder.
+  1.6:1 needs 329.216 um of width, which still lies under the die-area goal
+  (67,740 um2). That die was drawn (`dccb8fa`) and taken through global route
+  on the routed partitions of r9 ([The 1.6:1 outline](runs/aspect.rst)). It
+  first showed a trunk stage too many, which `ecdcb00` removed, and then a
+  reorder bank's read net that the router's congestion pass sent around the
+  south slice, -136.0 ps of setup against -3.5 ps in r9. That cause is not
+  fixed, so the outline went back to r9's for the release call (`c1b538d`).
+  `make check-channels` fails on it and `signoff/pending` lists it.
+- **Release call in progress.** `make signoff RUN=r10 NUM_CORES=12 RELEASE=1`
+  runs from a clean clone and an empty build folder on `c1b538d` (section
+  Release). Its figures are not in this commit.
+- **Dead cells.** 13 repair buffers on the top's scan inputs (for example
+  `wire7184`, `BUFx10`) and 2 in the slice drive nothing: the scan chains are
+  stitched again by clock leaf after the tree step, and the buffers on the old
+  `SI` nets stay. Two leaf buffers of the top's free registers drive nothing
+  either: `clkbuf_leaf_5` was empty after the tree step, and the first ECO
+  run's split moved all 14 registers of `clkbuf_leaf_20`. Spares and the tree
+  builder's dummy loads are not counted (r9-eco3 and r9-eco). For the same
+  reason `make hold-classes` fails on top r9-eco3 ("net net7183 after
+  hold9844 has no sink"), so the top's hold cells are not classified.
 - **The hand-off** (`make handoff`, 29 files in `build/handoff/r9-late`)
   checks its inputs' runs, commits and keys, that every level's GDS is the
   one that its sign-off report judged with `SIGNOFF PASS`, and that the
