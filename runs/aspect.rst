@@ -109,7 +109,15 @@ toward the output stage at the east edge, which moved 10 um away from the row.
 Status
 ------
 
+A second try (top build ``fp16b``, not committed) kept the row where r9 has
+it relative to the slices, centred at 205.2 um. It was no better: -119.4 ps
+worst setup with 105 violating endpoints after global route, again on a read
+register of the row (``u_rob.read_quad[207]``), and 503,615 um of wire. The
+placement pictures of r9 and fp16 show the cause more plainly than the row's
+position: the output stage's cluster east of the row starts about 15 um
+further east on the wider die, so the read registers between the banks and
+that cluster sit far from the bank pins. Holding those registers beside the
+row is the next step to try.
+
 The release call is made on the r9 outline (``c1b538d``), whose layouts are
-known to sign off, and ``signoff/pending`` lists the outline again. The
-detour's cause is not fixed. The next try keeps the row where r9 has it
-relative to the slices (top build ``fp16b``, not committed).
+known to sign off, and ``signoff/pending`` lists the outline again.
