@@ -116,8 +116,11 @@ register of the row (``u_rob.read_quad[207]``), and 503,615 um of wire. The
 placement pictures of r9 and fp16 show the cause more plainly than the row's
 position: the output stage's cluster east of the row starts about 15 um
 further east on the wider die, so the read registers between the banks and
-that cluster sit far from the bank pins. Holding those registers beside the
-row is the next step to try.
+that cluster sit far from the bank pins. A fence for the 280 read registers
+(an exclusive region 22 x 53.5 um at the row's east end, top build ``fp16c``,
+not committed) stopped global placement: the region's own placer diverged
+on its eight bins (GPL-0304). Holding those registers beside the row in some
+other way is the next step to try.
 
 The release call is made on the r9 outline (``c1b538d``), whose layouts are
 known to sign off, and ``signoff/pending`` lists the outline again.
