@@ -4,9 +4,11 @@ cd "$(dirname "$0")/.."
 
 run=${RUN:-base}
 cores=${NUM_CORES:-8}
-# RELEASE=1 holds every configuration to the sign-off command's release bars,
-# under which nothing may stand open on the pending list
-release=${RELEASE:+--release}
+# RELEASE=1 holds every configuration to the sign-off command's release bars.
+# A release run compares its figures with runs/signoff.csv and may not write
+# it, so it takes --release in place of --record.
+record_flag=--record
+[ -n "${RELEASE:-}" ] && record_flag=--release
 top_build=build/top/$run
 top_results=$top_build/orfs/results/asap7/qcu_top/base
 log=build/signoff_logs/$run
@@ -72,8 +74,8 @@ finish slice_eco hub_eco top_layout
 # the partitions' sign-off runs beside the top's ECO runs
 # the top's levels check reads the partitions' runs in build/signoff
 part_jobs=$((cores / 4 > 0 ? cores / 4 : 1))
-start signoff_slice signoff run signoff/qcu_slice.toml -j $part_jobs -D run=$eco --record $release
-start signoff_hub signoff run signoff/qcu_hub.toml -j $part_jobs -D run=$eco --record $release
+start signoff_slice signoff run signoff/qcu_slice.toml -j $part_jobs -D run=$eco $record_flag
+start signoff_hub signoff run signoff/qcu_hub.toml -j $part_jobs -D run=$eco $record_flag
 
 # flat timing of the routed top names the hold endpoints that the partitions'
 # views hide, and the clock arrivals through both levels by which the top's
@@ -105,7 +107,7 @@ for round in eco1 eco2 eco3; do
   top_build=$top_run-$round
   if [ $round = eco1 ]; then
     finish slice_late
-    start signoff_slice_eco signoff run signoff/qcu_slice_eco.toml -j $part_jobs --record $release \
+    start signoff_slice_eco signoff run signoff/qcu_slice_eco.toml -j $part_jobs $record_flag \
       -D closed_run=$eco -D eco_run=$late
   fi
 done
@@ -120,7 +122,7 @@ step top_late_gds make RUN=$late ECO_FROM=$eco TOP_BUILD=$late_top LATE_TOP_FROM
 # slice, side by side, and beside them the project's own checks
 views=$top_build/views
 top_jobs=$(((cores + 1) / 2))
-start signoff_top signoff run signoff/qcu_top.toml -j $top_jobs --record $release \
+start signoff_top signoff run signoff/qcu_top.toml -j $top_jobs $record_flag \
   -D results=$top_results \
   -D slice_lef=$views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
   -D slice_slow_lib=$views/qcu_slice_slow.lib -D slice_fast_lib=$views/qcu_slice_fast.lib \
@@ -129,7 +131,7 @@ start signoff_top signoff run signoff/qcu_top.toml -j $top_jobs --record $releas
   -D hub_typ_lib=$views/qcu_hub_typ.lib \
   -D slice_gds=build/flow/qcu_slice/$eco/results/6_final.gds \
   -D hub_gds=build/flow/qcu_hub/$eco/results/6_final.gds
-start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - top_jobs > 0 ? cores - top_jobs : 1)) --record $release \
+start signoff_top_eco signoff run signoff/qcu_top_eco.toml -j $((cores - top_jobs > 0 ? cores - top_jobs : 1)) $record_flag \
   -D results=$late_top/orfs/results/asap7/qcu_top/base -D closed_results=$top_results \
   -D slice_lef=$late_views/qcu_slice.lef -D hub_lef=$views/qcu_hub.lef \
   -D slice_slow_lib=$late_views/qcu_slice_slow.lib -D slice_fast_lib=$late_views/qcu_slice_fast.lib \
