@@ -791,6 +791,20 @@ are empty where the run stopped before the stage that measures them.
      -
      -
      - :doc:`aspect`
+   * - ``make signoff RUN=r10``
+     - ``c1b538d``
+     - all
+     - from an empty build folder on the r9 outline; every layout equal to
+       r9's; the sign-off steps stopped on ``--record`` beside ``--release``,
+       and the partitions' sign-off by hand with ``--release`` passed (29)
+     - +33.6, +20.0 (sign-off)
+     - 0
+     - +4.3, +3.6 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 25,948 and 5,014
+     -
+     - :doc:`release_call`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

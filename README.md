@@ -31,8 +31,8 @@ an earlier call on the same build folder (`eea7de7`). The late change's
 stage and sign-off ran by hand with the commands of `scripts/signoff.sh`, at
 `beb8865` to `2ed1ead`, on the same build folder, and the hand-off folder was
 written from those runs (`990484a`). The first call from an empty build
-folder on these scripts, the release call r10, is under way and release 1.0
-is not yet named (section Release). The top is 1.552:1, not the
+folder on these scripts, r10, made the same layouts, and release 1.0 is not
+yet named (section Release). The top is 1.552:1, not the
 specification's 1.6:1 (section Open).
 
 ## Targets and results
@@ -123,10 +123,15 @@ outline](runs/outline.rst) and [Rebuild](runs/rebuild.rst).
 
 Release 1.0 is one `make signoff` from a clean checkout and an empty build
 folder on the release commit, with `RELEASE=1` so that every sign-off run is
-held to the command's release bars. The call `make signoff RUN=r10
-NUM_CORES=12 RELEASE=1` on `c1b538d` started at 18:40 UTC in a clean clone
-with an empty build folder. It is the first such call on these scripts, and
-no commit is named as 1.0 until its figures are recorded.
+held to the command's release bars and compares its figures with
+`runs/signoff.csv`. The first such call, r10 on `c1b538d`, made every layout
+from an empty build folder, and each is the same file as r9's. Its sign-off
+steps stopped at once, because they were given `--record` beside
+`--release`, which `2e48d8d` corrects. The partitions' sign-off was then run
+by hand on its build folder with the release bars, and both passed with every
+figure equal to the record ([Release call r10](runs/release_call.rst)). No
+commit is named as 1.0: that takes a call on the corrected script from an
+empty build folder.
 
 ## Documents
 
@@ -149,9 +154,10 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   south slice, -136.0 ps of setup against -3.5 ps in r9. That cause is not
   fixed, so the outline went back to r9's for the release call (`c1b538d`).
   `make check-channels` fails on it and `signoff/pending` lists it.
-- **Release call in progress.** `make signoff RUN=r10 NUM_CORES=12 RELEASE=1`
-  runs from a clean clone and an empty build folder on `c1b538d` (section
-  Release). Its figures are not in this commit.
+- **No release.** The release call r10 (`c1b538d`) made every layout from an
+  empty build folder, equal to r9's, but its sign-off steps stopped on
+  `--record` beside `--release` (section Release). A call on `2e48d8d` or
+  later has not been made.
 - **Dead cells.** 13 repair buffers on the top's scan inputs (for example
   `wire7184`, `BUFx10`) and 2 in the slice drive nothing: the scan chains are
   stitched again by clock leaf after the tree step, and the buffers on the old
