@@ -74,9 +74,18 @@ folder, with the release bars and without ``--record``:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS qcu_hub: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The late change's sign-off followed once the late change had ended beside
+the top's first ECO run (which took 65 min, against 85 min in r9):
+
+.. code-block:: text
+
+   signoff run signoff/qcu_slice_eco.toml -j 3 -D closed_run=r10-eco -D eco_run=r10-late --release
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS qcu_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The record check compares every figure with the row of ``runs/signoff.csv``
-(slice and hub r9-eco), and each was equal. The top's ECO runs, the late
-change's sign-off, the top's two sign-offs and the project's checks had not
+(slice and hub r9-eco, slice r9-late), and each was equal. The top's second
+and third ECO runs, the top's two sign-offs and the project's checks had not
 ended when this record was written.
 
 Status

@@ -127,9 +127,9 @@ held to the command's release bars and compares its figures with
 `runs/signoff.csv`. The first such call, r10 on `c1b538d`, made every layout
 from an empty build folder, and each is the same file as r9's. Its sign-off
 steps stopped at once, because they were given `--record` beside
-`--release`, which `2e48d8d` corrects. The partitions' sign-off was then run
-by hand on its build folder with the release bars, and both passed with every
-figure equal to the record ([Release call r10](runs/release_call.rst)). No
+`--release`, which `2e48d8d` corrects. The partitions' and the late change's
+sign-off were then run by hand on its build folder with the release bars, and
+all three passed with every figure equal to the record ([Release call r10](runs/release_call.rst)). No
 commit is named as 1.0: that takes a call on the corrected script from an
 empty build folder.
 
