@@ -22,12 +22,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # functional mode holds scan shift and test mode off
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  # shift mode holds scan shift and test mode on
-  set_case_analysis 1 [get_ports scan_en]
-  # shift mode holds scan shift and test mode on
-  set_case_analysis 1 [get_ports test_mode]
 }
+# The shift mode leaves scan_en and test_mode free, so that every path from
+# them is timed over the shift period, and with them the shift paths.
 
 # boundary cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -15,8 +15,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
 } else {
   # The flow times the scan enable and test mode trees over the shift period
-  # of five clk cycles, which the shift mode signs off in full. At one cycle
-  # their 7,600 loads left 150 ps of setup misses that repair chased (run pass4).
+  # of five clk cycles. Sign-off and flat timing time every path from the two
+  # pins in the shift mode, which leaves them free over the same period. At
+  # one cycle their 7,600 loads left 150 ps of setup misses that repair chased
+  # (run pass4).
   set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
   # hold stays at the launch edge, as in the shift mode
   set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]

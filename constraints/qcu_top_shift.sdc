@@ -5,10 +5,9 @@ set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk apb_pclk}]
 
 # mode
-# shift mode holds scan shift and test mode on
-set_case_analysis 1 [get_ports scan_en]
-# shift mode holds scan shift and test mode on
-set_case_analysis 1 [get_ports test_mode]
+# The tester holds scan_en and test_mode at 1 while it shifts, and changes them
+# only on the shift clock. This mode leaves both pins free, so that every path
+# from them is timed over the shift period, and with them the shift paths.
 
 source constraints/qcu_top_common.sdc
 

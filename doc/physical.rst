@@ -374,7 +374,8 @@ top's port driver, as the partitions load no RVT library), and outputs see
 The constraints are ``constraints/qcu_slice.sdc`` and
 ``constraints/qcu_hub.sdc``. Each serves both modes. ``SIGNOFF_MODE`` selects
 the mode's case analysis and period (``func``: 1.0 ns, ``scan_en`` and
-``test_mode`` held at 0; ``shift``: 5.0 ns, both held at 1). Without it the
+``test_mode`` held at 0; ``shift``: 5.0 ns, both free, so that every path from
+them is timed over the shift period). Without it the
 flow times both modes' paths together at 1.0 ns with the test inputs free,
 so that shift paths also get hold repair. Setup uncertainty is 30 ps and hold
 uncertainty 10 ps. Cells and nets carry a 5% derate, and the macros, which

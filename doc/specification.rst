@@ -163,7 +163,9 @@ Clocks and modes
      - 5.0 ns
      - the top only
 
-In ``shift`` both ``scan_en`` and ``test_mode`` are 1. Each crossing between
+In ``shift`` both ``scan_en`` and ``test_mode`` are 1. The tester changes them
+only on the shift clock, so the ``shift`` constraints leave both free and time
+every path from them over the 5.0 ns shift period. Each crossing between
 the two clocks passes through ``qcu_sync`` and is held to a maximum delay of
 1.0 ns, as are the paths from the asynchronous reset pins.
 

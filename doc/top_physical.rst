@@ -400,7 +400,8 @@ The constraints are ``constraints/qcu_top_func.sdc`` and
      - 5000 ps
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps. In ``func``,
-``scan_en`` and ``test_mode`` are held at 0, in ``shift`` at 1. The layout
+``scan_en`` and ``test_mode`` are held at 0. ``shift`` leaves them free, so
+that every path from them is timed over the 5.0 ns shift period. The layout
 flow reads the ``func`` constraints without a mode: both pins are then free,
 so that the scan enable tree is built and the shift paths get hold repair,
 and their paths are timed over the five-cycle shift period. Cells and nets

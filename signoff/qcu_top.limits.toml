@@ -79,7 +79,7 @@ figure = "bench_quad_in_rate"  # quads accepted per cycle that carries no primit
 min = 0.99
 
 [[goal]]
-figure = "bench_quad_out_rate" # quads sent to the blender per cycle, sustained workload
+figure = "bench_quad_out_rate" # quads sent to the blender per cycle that carries no primitive record, sustained workload
 min = 0.99
 
 [[goal]]
