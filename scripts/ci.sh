@@ -29,10 +29,21 @@ step() {
 }
 
 # bench, coverage, mutants and lock at each level, beside the layout steps
+declare -A pids
+function_check() {
+  signoff run signoff/$1.toml --only lock,design,bench,coverage,mutants --out $out/function_$1 \
+    > "$out/function_$1.log" 2>&1 &
+  pids[$1]=$!
+}
 for level in qcu_slice qcu_hub qcu_top; do
-  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out $out/function_$level \
-    > "$out/function_$level.log" 2>&1 &
-  eval "pid_$level=$!"
+  function_check $level
+done
+
+# the late change's patched copy, its model and its two configurations
+step eco_sources make eco-sources
+step eco_model make eco-model-test
+for level in qcu_slice_eco qcu_top_eco; do
+  function_check $level
 done
 
 step lock signoff lock
@@ -44,8 +55,8 @@ step top_early make NUM_CORES=8 top-early
 step four_state make sim-four-state
 step scan_shift make sim-scan
 
-for level in qcu_slice qcu_hub qcu_top; do
-  eval "wait \$pid_$level"
+for level in qcu_slice qcu_hub qcu_top qcu_slice_eco qcu_top_eco; do
+  wait "${pids[$level]}"
   record function_$level $?
 done
 
