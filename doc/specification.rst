@@ -234,34 +234,38 @@ A slice issues at most one warp every four cycles, and a warp has 16 lanes, so
 a slice shades four lanes a cycle. A fully covered quad, and any quad that
 keeps its helper lanes, takes four lanes, and a slice then carries one quad a
 cycle. Quads that ask for fewer lanes pack more quads into each warp, up to
-``WINDOW_DEPTH``, so a slice carries ``WINDOW_DEPTH`` sparse quads every four
-cycles at most. For a stream of equal quads the rate of one slice is:
+``WINDOW_DEPTH``. The window takes one quad a cycle, though, so a warp of n
+quads is issued max(4, n) cycles after the one before it, and a slice carries
+one quad a cycle at most. A stream of equal quads of one program therefore
+runs at one quad a cycle at every depth:
 
 .. list-table::
    :header-rows: 1
 
    * - lanes per quad
      - quads per warp at depth 6, 8, 12
-     - quads per cycle at depth 6, 8, 12
+     - cycles per warp at depth 6, 8, 12
    * - 4
      - 4, 4, 4
-     - 1.0, 1.0, 1.0
+     - 4, 4, 4
    * - 3
      - 5, 5, 5
-     - 1.25, 1.25, 1.25
+     - 5, 5, 5
    * - 2
      - 6, 8, 8
-     - 1.5, 2.0, 2.0
+     - 6, 8, 8
    * - 1
      - 6, 8, 12
-     - 1.5, 2.0, 3.0
+     - 6, 8, 12
 
 In a mixed stream a warp that closes because the next quad does not fit
 already uses at least 13 lanes. No quad takes more than four lanes, so such a
 warp holds at least four quads, and one that closes at depth holds at least
 six. One slice can therefore take the whole input stream at one quad a cycle.
 Warps closed early by a change of program or by the age limit hold fewer
-quads, and the extra rate for sparse quads lets the slice catch up after them.
+quads, and the issue cycles that they leave unused are not made up. The
+one-slice burst of the Verification chapter (section Sustained rate of one
+slice) therefore runs at 0.910 at depth 8.
 
 The hub's credits for a slice count the eight entries of the slice's input
 queue, which lies ahead of the window and outside ``WINDOW_DEPTH``. The
@@ -391,12 +395,13 @@ Window depth
 ------------
 
 ``WINDOW_DEPTH`` limits the quads in a warp. It changes how densely sparse
-quads fill a warp, not the rate, which stays at one quad a cycle or more per
-slice at all depths from 6 to 12 (see the rate table above). With one-pixel
-quads, for example, a warp uses 6 of its 16 lanes at depth 6, 8 at depth 8
-and 12 at depth 12. The depth also sets the size of the window, of the
-compaction logic over 4 x ``WINDOW_DEPTH`` pixel slots and of the quad table
-word, and it moves the slice's cell count more than any other parameter.
+quads fill a warp, not the rate, which stays at one quad a cycle per slice
+for a stream of one program at all depths from 6 to 12 (section Slices).
+With one-pixel quads, for example, a warp uses 6 of its 16 lanes at depth 6,
+8 at depth 8 and 12 at depth 12. The depth also sets the size of the window,
+of the compaction logic over 4 x ``WINDOW_DEPTH`` pixel slots and of the quad
+table word, and it moves the slice's cell count more than any other
+parameter.
 
 The depth is planned at 8, and any value from 6 to 12 is acceptable. It is
 chosen to bring the synthesized slice nearest its estimate of 22,000 cells.
@@ -663,10 +668,11 @@ in each window entry, sent in each lane of the descriptor and written into the
 spare bit of the lane map as before, so the change needs no new storage or
 wiring across the slice. Write-back does not use that bit.
 
-Sample-rate quads take four lanes, like full quads. A stream of one program
-still carries one quad a cycle per slice, but a warp that a program change
-closes early leaves no sparse quads to catch up with. The reference model
-gives these rates at depth 8 for the one-slice burst of the Verification
+Sample-rate quads take four lanes, like full quads, so a warp of them holds
+four quads at most. A stream of one program still carries one quad a cycle
+per slice. Where the program changes often, more warps close with fewer than
+four quads, and each of them still takes four issue cycles. The reference
+model gives these rates at depth 8 for the one-slice burst of the Verification
 chapter, with the sample-rate flag drawn once for each run of one program.
 
 .. list-table::
