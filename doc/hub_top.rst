@@ -324,7 +324,17 @@ serves a request. ``armed`` crosses to the APB domain through ``qcu_sync`` and
 is the core-domain-in-reset flag of the Interface chapter. When it is low, a
 new access to a core register completes with ``apb_pslverr``, and an access
 waiting for its acknowledge withdraws the request and completes with
-``apb_pslverr``. Because ``armed`` stays low until the request falls, a
+``apb_pslverr``. The core reset clears ``acknowledge`` together with
+``armed``. An acknowledge that an ``apb_pclk`` edge sampled before the reset
+therefore reaches the APB side ahead of the low ``armed``, and its access
+completes without an error, although the reset then returns the register to
+its reset value. An acknowledge that the reset clears before any
+``apb_pclk`` edge samples it is never seen, and its access completes with
+``apb_pslverr`` although the core side served it. At 100 MHz this is the case
+for every access served after ``rst_n`` falls, because the request is raised
+at an ``apb_pclk`` edge, served two to three ``clk`` edges later, and the
+acknowledge is cleared at most four ``clk`` edges after the pin, before the
+next ``apb_pclk`` edge. Because ``armed`` stays low until the request falls, a
 request raised before a core reset is never served after it, even when the
 reset is shorter than an ``apb_pclk`` period. Note that the APB domain sees
 the end of a core reset up to three ``apb_pclk`` edges late, and an access

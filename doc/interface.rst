@@ -687,12 +687,16 @@ ignored.
 
 After ``rst_n`` the configuration registers take their reset values, all
 counters and error bits are zero, every warp id is free and the slice holds
-``CORE_CREDITS`` core credits. An APB access that is waiting for the core
-domain when ``rst_n`` is asserted completes with ``apb_pslverr`` = 1.
-After ``apb_presetn`` alone the core domain keeps its registers and traffic
-continues. An access that was in progress is abandoned, and the first access
-after the reset is served normally, even one whose setup phase fell while the
-APB domain was still in reset.
+``CORE_CREDITS`` core credits. An APB access to a core-domain register that
+the core domain has not served when ``rst_n`` is asserted completes with
+``apb_pslverr`` = 1, unless its request reaches the core domain only after the
+reset. An access that the core domain served before the pin fell may complete
+without an error, with the read data from before the reset, and the reset
+then returns the register to its reset value. After ``apb_presetn`` alone
+the core domain keeps its registers and traffic continues. An access that was
+in progress is abandoned, and the first access after the reset is served
+normally, even one whose setup phase fell while the APB domain was still in
+reset.
 
 The APB domain learns that the core domain has left reset through a
 two-stage synchronizer, so an access to a core-domain register that starts
