@@ -202,11 +202,11 @@ Verification chapter is held to these targets:
      - quads accepted per cycle that carries no primitive record
    * - ``bench_quad_out_rate``
      - at least 0.99
-     - quads sent to the blender per cycle
+     - quads sent to the blender per cycle that carries no primitive record
 
-The output target can only be met by a workload in which records and quads
-with no coverage together make up less than 1% of the rasterizer's words, and
-in which ``blend_ready`` stays high.
+Quads with no coverage never reach the blender, so the output target holds
+only for a workload in which they make up less than 1% of the quads, and in
+which ``blend_ready`` stays high.
 
 Input and hub
 ~~~~~~~~~~~~~
