@@ -258,8 +258,9 @@ Both conditions only ever hold while quads are waiting, so ``ret_ready`` does
 not slow returns when write-back is idle. With warps of four full quads
 issued and returned every four cycles, the output carries one quad a cycle
 and every first quad is registered two edges after its beat 1. The case
-below (depth 8, two warps A and B of eight 2-pixel quads, credits always
-held) shows the latency condition at work.
+below (depth 8, two warps A and B of eight 2-pixel quads, credits returned
+four cycles after each quad, the merge always ready) shows both conditions at
+work.
 
 .. list-table::
    :header-rows: 1
@@ -280,15 +281,14 @@ held) shows the latency condition at work.
      - A + B is 6, and ``ret_ready`` is high in the cycle after this edge
    * - 76
      - beat 1 of B is transferred
-   * - 76 to 78
+   * - 76 to 79
      - ``ret_ready`` is low in the cycles after these edges under the capture
        set condition, because a third warp would write the set of A
-   * - 80, 82
-     - ``ret_ready`` is low for one cycle under the latency condition, after a
-       cycle in which a beat 0 could have arrived
    * - 81
      - the first quad of B is registered, five edges after its beat 1 and
-       directly behind the last quad of A
+       directly behind the last quad of A. ``ret_ready`` is low for one cycle
+       after this edge under the latency condition, after a cycle in which a
+       beat 0 could have arrived
 
 Clock gates
 -----------
