@@ -211,8 +211,8 @@ which ``blend_ready`` stays high.
 Input and hub
 ~~~~~~~~~~~~~
 
-``rast_ready`` comes from a register, so the rasterizer can still send a word
-in the cycle after ``rast_ready`` falls. The top's two-entry skid buffer takes
+``rast_ready`` comes from a register, so a word can still be transferred at
+the edge at which ``rast_ready`` falls. The top's two-entry skid buffer takes
 that word. From the skid buffer the top sends words to the hub on
 ``HUB_INPUT_DEPTH`` (4) credits. The credit loop is four cycles long: a word
 sent at edge 0 is in the hub's input FIFO at edge 1, leaves it at edge 2,
