@@ -600,12 +600,13 @@ but ``ID`` lives in the core domain. An access to one is carried across by a
 request and acknowledge handshake through two-stage synchronizers in each
 direction, so ``apb_pready`` stays low for several ``apb_pclk`` cycles (at most
 6 with both clocks running). Either clock may stop while the other runs. A
-core-register access then waits until ``clk`` runs. An access to an address
-not in the table completes after one wait state with ``apb_pslverr`` = 1 and
-read data zero. While the core domain is in reset, an access to a core-domain
-register completes in the same way and has no effect, once the APB domain has
-seen the reset through its synchronizer, which takes up to 4 ``apb_pclk``
-cycles.
+core-register access then waits until ``clk`` runs. A counter read while
+traffic flows returns its count at one ``clk`` edge during the access, so it
+is exact only when the unit is idle. An access to an address not in the table
+completes after one wait state with ``apb_pslverr`` = 1 and read data zero.
+While the core domain is in reset, an access to a core-domain register
+completes in the same way and has no effect, once the APB domain has seen the
+reset through its synchronizer, which takes up to 4 ``apb_pclk`` cycles.
 
 .. list-table::
    :header-rows: 1
