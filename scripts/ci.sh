@@ -29,9 +29,11 @@ step() {
 }
 
 # bench, coverage, mutants and lock at each level, beside the layout steps
+# five runs share the machine, so each takes a fifth of its cores
+jobs=$(( $(nproc) / 5 > 0 ? $(nproc) / 5 : 1 ))
 declare -A pids
 function_check() {
-  signoff run signoff/$1.toml --only lock,design,bench,coverage,mutants --out $out/function_$1 \
+  signoff run signoff/$1.toml --only lock,design,bench,coverage,mutants -j $jobs --out $out/function_$1 \
     > "$out/function_$1.log" 2>&1 &
   pids[$1]=$!
 }
