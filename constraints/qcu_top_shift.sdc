@@ -38,6 +38,18 @@ set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 1000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
+# test control
+# scan_en and test_mode reach registers of both clocks, so each clock times its
+# own loads from them. The crossing bounds do not apply to these pins, which
+# the tester drives in step with both shift clocks.
+set test_control [get_ports {scan_en test_mode}]
+set_input_delay {*}$apb -max 1000 -add_delay $test_control
+set_input_delay {*}$apb -min 0 -add_delay $test_control
+# each clock's loads are timed from the pins' delay on that clock
+set_false_path -from [get_clocks clk] -through $test_control -to [get_clocks apb_pclk]
+# each clock's loads are timed from the pins' delay on that clock
+set_false_path -from [get_clocks apb_pclk] -through $test_control -to [get_clocks clk]
+
 # apb-domain ports
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[8]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]

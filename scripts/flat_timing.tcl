@@ -117,6 +117,26 @@ foreach {corner check} {slow setup slow hold fast hold} {
     lappend crossings "$label [ps [[lindex $path 0] slack]]"
   }
 
+  # test control trees
+  # shift mode leaves scan_en and test_mode free, so a pin with no timed path
+  # to its loads means the constraints hold it again
+  if {$flat_mode eq "shift"} {
+    foreach port {scan_en test_mode} {
+      set path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack \
+        -from [get_ports $port]]
+      if {![llength $path]} {
+        puts "flat: FAIL $flat_mode $corner $check has no path from $port"
+        set failed 1
+        continue
+      }
+      sta::redirect_file_append_begin $report
+      puts "$flat_mode $corner $check, the worst path from $port\n"
+      sta::report_path_ends [lrange $path 0 0]
+      sta::redirect_file_end
+      lappend crossings "from $port [ps [[lindex $path 0] slack]]"
+    }
+  }
+
   set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
   if {$worst < 0} {
     set failed 1
