@@ -5,24 +5,15 @@ set_clock_uncertainty -setup 30 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk apb_pclk}]
 
 # mode
-# The layout flow reads these constraints without a mode and leaves scan_en
-# and test_mode free, so that the scan enable net is buffered and shift paths
-# get hold repair. Sign-off and flat timing name the mode.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # functional mode holds scan shift and test mode off
-  set_case_analysis 0 [get_ports scan_en]
-  # functional mode holds scan shift and test mode off
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  # The flow times the scan enable and test mode trees over the shift period
-  # of five clk cycles. Sign-off and flat timing time every path from the two
-  # pins in the shift mode, which leaves them free over the same period. At
-  # one cycle their 7,600 loads left 150 ps of setup misses that repair chased
-  # (run pass4).
-  set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
-  # hold stays at the launch edge, as in the shift mode
-  set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
-}
+# scan_en and test_mode are left free, so that the scan enable tree is built
+# and timed, and shift paths get hold repair. The tester changes them only on
+# the shift clock, so their paths are timed over its period of five clk
+# cycles. At one cycle their 7,600 loads left 150 ps of setup misses that
+# repair chased (run pass4). Into the apb_pclk registers the crossing bound
+# of the common constraints applies instead.
+set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
+# hold stays at the launch edge
+set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]
 
 source constraints/qcu_top_common.sdc
 
@@ -75,6 +66,15 @@ for {set bit 0} {$bit < 49} {incr bit} {
   lappend core_scan_out "scan_out\[$bit\]"
 }
 set core_test_in [get_ports [concat scan_en test_mode $core_scan_in]]
+# Sign-off times the core-domain scan inputs over the shift period too, since
+# they carry data only while the tester shifts. The flow times them at one
+# cycle, which keeps their port paths short.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan inputs change only on the shift clock
+  set_multicycle_path 5 -setup -from [get_ports $core_scan_in]
+  # hold stays at the launch edge
+  set_multicycle_path 4 -hold -from [get_ports $core_scan_in]
+}
 set_input_delay {*}$core -max 200 $core_test_in
 set_input_delay {*}$core -min 0 $core_test_in
 set_output_delay {*}$core -max 200 [get_ports $core_scan_out]

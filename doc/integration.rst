@@ -278,10 +278,9 @@ Scan
 
 The unit has 49 scan chains, each with a pair of top-level ports. In
 ``shift`` ``scan_en`` and ``test_mode`` are 1 and both clocks shift at
-5.0 ns. The tester changes ``scan_en`` and ``test_mode`` only on the shift
-clock, so that each has a full shift period to reach its loads. Sign-off
-times every path from them over that period, with the pins' delay of 20% of
-it at the ports. The scan flop ``SDFH`` has only an inverted output, so a bit that
+5.0 ns. The tester must change ``scan_en``, ``test_mode`` and ``scan_in``
+only on the shift clock, so that each has a full shift period to reach its
+loads, and sign-off times their paths over that period. The scan flop ``SDFH`` has only an inverted output, so a bit that
 passes a chain of odd length comes out inverted.
 
 .. list-table::

@@ -164,8 +164,10 @@ Clocks and modes
      - the top only
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1. The tester changes them
-only on the shift clock, so the ``shift`` constraints leave both free and time
-every path from them over the 5.0 ns shift period. Each crossing between
+only on the shift clock, so every path from them is timed over the 5.0 ns
+shift period: in the partitions by ``shift``, which leaves both free, and in
+the top by ``func``, which leaves both free with a multicycle path of five
+``clk`` cycles. Each crossing between
 the two clocks passes through ``qcu_sync`` and is held to a maximum delay of
 1.0 ns, as are the paths from the asynchronous reset pins.
 

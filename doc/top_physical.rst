@@ -399,12 +399,15 @@ The constraints are ``constraints/qcu_top_func.sdc`` and
      - 10000 ps
      - 5000 ps
 
-Setup uncertainty is 30 ps and hold uncertainty 10 ps. In ``func``,
-``scan_en`` and ``test_mode`` are held at 0. ``shift`` leaves them free, so
-that every path from them is timed over the 5.0 ns shift period. The layout
-flow reads the ``func`` constraints without a mode: both pins are then free,
-so that the scan enable tree is built and the shift paths get hold repair,
-and their paths are timed over the five-cycle shift period. Cells and nets
+Setup uncertainty is 30 ps and hold uncertainty 10 ps. ``func`` leaves
+``scan_en`` and ``test_mode`` free, so that the scan enable tree is built and
+timed and the shift paths get hold repair, and times their paths over the
+five-cycle shift period by a multicycle path. Into the ``apb_pclk`` registers
+the 1.0 ns crossing bound applies instead. Sign-off also times the
+core-domain ``scan_in`` ports over five cycles, while the layout flow, which
+reads ``func`` without a mode, times them at one. ``shift`` holds both pins
+at 1, because a pin whose own delay is 1.0 ns on ``clk`` cannot meet the
+1.0 ns crossing bound into the ``apb_pclk`` registers. Cells and nets
 carry a 5% derate, early and late, and the reorder buffer banks, which have
 only a typical view, 10%. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
 every output loads 4 fF. The RVT buffer library is loaded for that driver

@@ -80,6 +80,30 @@ foreach {corner process} {slow SS fast FF} {
     if {![file isfile $lib]} {
       flat_fail "missing Liberty $lib"
     }
+    # The clock gates' falling arcs carry the condition ENA + !ENA * SE. With
+    # scan_en held at 1 by case analysis the timer drops them and the clock
+    # stops at every gate, so the sequential libraries are read without it.
+    if {[string match *_SEQ_* $lib]} {
+      file mkdir $out_dir/liberty
+      set plain $out_dir/liberty/[file tail $lib]
+      set input [open $lib]
+      set output [open $plain.[pid] w]
+      set removed 0
+      while {[gets $input line] >= 0} {
+        if {[string trim $line] eq {when : "(ENA) + (!ENA * SE)";}} {
+          incr removed
+          continue
+        }
+        puts $output $line
+      }
+      close $input
+      close $output
+      file rename -force $plain.[pid] $plain
+      if {!$removed} {
+        flat_fail "no clock gate condition found in $lib"
+      }
+      set lib $plain
+    }
     read_liberty -corner $corner $lib
   }
 }

@@ -18,48 +18,6 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
-# scan inputs in functional mode
-# The functional constraints hold scan_en at 0, and every scan flop (SDFH)
-# then captures D: its next state is SE ? SI : D, so SI cannot change what it
-# captures. The paths from the scan_in ports carry data only in shift mode,
-# where the shift constraints time them over the five-cycle shift period.
-# They are cut here only once the timer's own constant propagation shows SE
-# at 0 on every flop whose SI they reach. Any other endpoint, or an SE that is
-# not 0, fails the run, since the cut would then hide a real path.
-if {$flat_mode eq "func"} {
-  set scan_ports [get_ports {scan_in[*]}]
-  if {![llength $scan_ports]} {
-    flat_fail "no scan_in port"
-  }
-  set si_pins {}
-  set scan_ends [find_timing_paths -path_delay min_max -from $scan_ports -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
-  foreach end $scan_ends {
-    set pin [$end pin]
-    set name [get_full_name $pin]
-    if {[lsearch -exact $si_pins $pin] >= 0} {
-      continue
-    }
-    if {![regexp {^(.*)/SI$} $name -> inst_name]} {
-      flat_fail "scan input path ends on $name, not on a scan flop's SI"
-    }
-    set se [get_pins -quiet $inst_name/SE]
-    if {![llength $se]} {
-      flat_fail "$inst_name has no SE pin"
-    }
-    set value [sta::pin_sim_logic_value $se]
-    if {$value ne "0"} {
-      flat_fail "SE of $inst_name is '$value' in functional mode, not 0"
-    }
-    lappend si_pins $pin
-  }
-  if {![llength $si_pins]} {
-    flat_fail "the scan_in ports reach no SI pin"
-  }
-  set_false_path -from $scan_ports -to $si_pins
-  puts "flat: func, [llength $si_pins] SI pins behind scan_in with SE at 0 cut from the scan_in ports"
-}
-
 set failed 0
 set near_hold [dict create]
 foreach {corner check} {slow setup slow hold fast hold} {
@@ -118,9 +76,9 @@ foreach {corner check} {slow setup slow hold fast hold} {
   }
 
   # test control trees
-  # shift mode leaves scan_en and test_mode free, so a pin with no timed path
-  # to its loads means the constraints hold it again
-  if {$flat_mode eq "shift"} {
+  # functional mode leaves scan_en and test_mode free, so a pin with no timed
+  # path to its loads means the constraints hold it again
+  if {$flat_mode eq "func"} {
     foreach port {scan_en test_mode} {
       set path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack \
         -from [get_ports $port]]
