@@ -15,44 +15,42 @@ helper lanes of sample-rate quads, as a metal-only ECO on the closed slice:
 
 | level | run | sign-off |
 |---|---|---|
-| `qcu_slice` | r9-eco | `SIGNOFF PASS`, 28 checks |
-| `qcu_hub` | r9-eco | `SIGNOFF PASS`, 28 checks |
-| `qcu_top` | r9-eco3 | `SIGNOFF PASS`, 29 checks |
-| `qcu_slice_eco` (late change) | r9-late on r9-eco | `SIGNOFF PASS`, 29 checks |
-| `qcu_top_eco` (closed top, changed slice) | top r9-late (r9-eco3 with slice r9-late) | `SIGNOFF PASS`, 30 checks |
+| `qcu_slice` | r11-eco | `SIGNOFF PASS`, 28 checks |
+| `qcu_hub` | r11-eco | `SIGNOFF PASS`, 28 checks |
+| `qcu_top` | r11-eco3 | TOP_VERDICT |
+| `qcu_slice_eco` (late change) | r11-late on r11-eco | `SIGNOFF PASS`, 29 checks |
+| `qcu_top_eco` (closed top, changed slice) | top r11-late (r11-eco3 with slice r11-late) | TOPECO_VERDICT |
 
-The closed design's figures come from one call, `make signoff RUN=r9
-NUM_CORES=12`, in a clone brought to `27b1d01` (flow and ECO scripts), with
-the top's sign-off configuration of `014176a` and the pending list of
-`a38e6a6` copied in before the top's sign-off began; all 19 of its steps
-passed, in 4 h 07 min. It took the
-partitions' layouts, their ECO runs and the top's layout by their keys from
-an earlier call on the same build folder (`eea7de7`). The late change's
-stage and sign-off ran by hand with the commands of `scripts/signoff.sh`, at
-`beb8865` to `2ed1ead`, on the same build folder, and the hand-off folder was
-written from those runs (`990484a`). The first call from an empty build
-folder on these scripts, r10, made the same layouts, and release 1.0 is not
-yet named (section Release). The top is 1.552:1, not the
-specification's 1.6:1 (section Open).
+The figures come from one call, `make signoff RUN=r11 NUM_CORES=12`, from an
+empty build folder in a clone of `b981d19`, which was brought to `ea5020f`
+during the top's first ECO run. Its two top sign-offs and flat timing ran by
+hand on its build folder with the constraints of `c747eb3`
+([Scan enable and test mode at sign-off](runs/scan_timing.rst)). Every
+layout of the call is the same file as r9's, so the pictures and run records
+of r9 show it. Sign-off times every path from `scan_en` and `test_mode`: the
+partitions in their shift mode, the top in its functional mode over the five
+`clk` cycles of the shift period. The top is 1.552:1, not the specification's
+1.6:1 (section Open).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics | no negative slack | slice +33.6 ps, hub +20.0 ps, top +20.5 ps (`signoff`); flat across the levels +20.5 ps in functional mode, +310.4 ps in shift mode | slice and hub r9-eco, top r9-eco3 |
-| hold at FF with extracted parasitics | no negative slack | slice +4.3 ps, hub +3.6 ps, top +10.1 ps (`signoff`); flat +4.3 ps at FF, +21.1 ps at SS | as above, `make flat-timing` |
-| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` (`signoff` bench, top r9-eco3) |
+| core clock, setup at SS with extracted parasitics | no negative slack | slice +33.6 ps, hub +20.0 ps, top TOPSETUP (`signoff`); flat across the levels FLATFUNC in functional mode, FLATSHIFT in shift mode | slice and hub r11-eco, top r11-eco3 |
+| setup and hold from `scan_en` and `test_mode` | no negative slack, over the 5.0 ns shift period | slice +3276.1 and +12.0 ps, hub +3328.5 and +37.4 ps (`signoff` shift mode); top FLATSCAN (flat, functional mode, over five `clk` cycles and the 1.0 ns crossing bound into `apb_pclk`) | as above |
+| hold at FF with extracted parasitics | no negative slack | slice +4.3 ps, hub +3.6 ps, top TOPHOLD (`signoff`); flat FLATHOLD at FF, +21.1 ps at SS | as above, `make flat-timing` |
+| quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` (`signoff` bench, top r11-eco3) |
 | quad output rate | at least 0.99 a cycle without a record | 1.0003 (0.9767 over all cycles) | as above |
-| write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs (r9-eco, and r9-late with the late change) |
-| cells | about 119,000 in all | 133,174 placed: 4 x 25,948 slice, 5,014 hub, 24,368 top (22,296, 4,109 and 16,888 after synthesis) | `signoff` placement figures, r9-eco and r9-eco3 |
-| SRAM macros | 30 | 30: six `fakeregfile_64x64` in each slice, one `fakeram_256x64` in the hub, five `fakeregfile_128x64` in the top | r9-eco and r9-eco3 |
-| top outline | 1.6:1 | **319.38 x 205.76 um, 1.552:1** (65,715 um2, goal at most 69,700 um2) | top r9-eco3, `make check-channels` at `e603050` |
-| partition outlines | at most 10,950 and 3,320 um2 | slice 149.69 x 69.66 um (10,427 um2), hub 67.77 x 46.44 um (3,147 um2) | r9-eco |
-| utilization, routed | 54% slice, 56% hub | 53.7% and 56.0% (cells, taps and macros over the core) | `signoff` placement figures, r9-eco |
-| channels between partitions | at most 12 um | 11.880 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels`, top r9-eco3 |
-| SLVT share | at most 28% of cells | slice 0.13%, hub 0.52%, top 0.77% | `make check-vt`, r9-eco and r9-eco3 |
-| insertion delay, skew through both levels | at most 600 ps and 100 ps | 490.9 to 586.8 ps and 95.8 ps at SS, 309.5 to 388.0 ps and 78.5 ps at FF, in both modes | `make clock-insertion`, top r9-eco3 with slice and hub r9-eco |
-| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 238.1 ps and **58.9 ps**, hub 159.9 ps and 34.1 ps | `signoff` clocks figures, r9-eco |
+| write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs (r11-eco, and r11-late with the late change) |
+| cells | about 119,000 in all | 133,174 placed: 4 x 25,948 slice, 5,014 hub, 24,368 top (22,296, 4,109 and 16,888 after synthesis) | `signoff` placement figures, r11-eco and r11-eco3 |
+| SRAM macros | 30 | 30: six `fakeregfile_64x64` in each slice, one `fakeram_256x64` in the hub, five `fakeregfile_128x64` in the top | r11-eco and r11-eco3 |
+| top outline | 1.6:1 | **319.38 x 205.76 um, 1.552:1** (65,715 um2, goal at most 69,700 um2) | top r11-eco3, `make check-channels` at `e603050` |
+| partition outlines | at most 10,950 and 3,320 um2 | slice 149.69 x 69.66 um (10,427 um2), hub 67.77 x 46.44 um (3,147 um2) | r11-eco |
+| utilization, routed | 54% slice, 56% hub | 53.7% and 56.0% (cells, taps and macros over the core) | `signoff` placement figures, r11-eco |
+| channels between partitions | at most 12 um | 11.880 um between the slices of a row, 4.02 and 4.08 um beside the hub | `make check-channels`, top r11-eco3 |
+| SLVT share | at most 28% of cells | slice 0.13%, hub 0.52%, top 0.77% | `make check-vt`, r11-eco and r11-eco3 |
+| insertion delay, skew through both levels | at most 600 ps and 100 ps | 490.9 to 586.8 ps and 95.8 ps at SS, 309.5 to 388.0 ps and 78.5 ps at FF, in both modes | `make clock-insertion`, top r11-eco3 with slice and hub r11-eco |
+| partition insertion and skew | 250 ps and 50 ps (the plan's partition share) | slice 238.1 ps and **58.9 ps**, hub 159.9 ps and 34.1 ps | `signoff` clocks figures, r11-eco |
 | static IR drop | 0.5% per partition, 2.5% top | slice 0.38%, hub 0.22%, top 2.34% | `signoff` ir |
 | mutants | 26 of 30, 14 of 20 in control | slice 30/17, hub 29/17, top 26/19 | `signoff` mutants |
 | coverage | 90% of lines and branches | slice 100%/99.2%, hub 100%/100%, top 98.7%/97.8% | `signoff` coverage |
@@ -102,7 +100,7 @@ sign-off and is required.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` runs the lock check, bench, coverage and mutants at every level, the reference model's self-test, the slice through placement with its floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
+| `.ci/run` | the test command: `make ci` runs the lock check, bench, coverage and mutants at every level and on both late-change configurations, the late change's patches (`make eco-sources`) and patched model's self-test, the reference model's self-test, the slice through placement with its floorplan check, `signoff --early` on every level, and the four-state and scan shift simulations |
 | `make signoff RUN=NAME NUM_CORES=N` | every level to GDS and through its ECO runs, `signoff run --record` at every level, the late change and the closed top around it with their sign-off, and the project's own checks (`scripts/signoff.sh`); `RELEASE=1` adds `--release` to every sign-off run |
 | `make slice-place`, `hub-place`, `top-place` | one level through placement; `-synth`, `-floorplan`, `-finish`, `-views`, `-eco` and `-image` stop elsewhere |
 | `make slice-late-eco`, `top-late-gds` | the late change on a copy of the closed slice, and the closed top's GDS with the changed slice |
@@ -121,17 +119,13 @@ outline](runs/outline.rst) and [Rebuild](runs/rebuild.rst).
 
 ## Release
 
-Release 1.0 is one `make signoff` from a clean checkout and an empty build
-folder on the release commit, with `RELEASE=1` so that every sign-off run is
-held to the command's release bars and compares its figures with
-`runs/signoff.csv`. The first such call, r10 on `c1b538d`, made every layout
-from an empty build folder, and each is the same file as r9's. Its sign-off
-steps stopped at once, because they were given `--record` beside
-`--release`, which `2e48d8d` corrects. The partitions' and the late change's
-sign-off were then run by hand on its build folder with the release bars, and
-all three passed with every figure equal to the record ([Release call r10](runs/release_call.rst)). No
-commit is named as 1.0: that takes a call on the corrected script from an
-empty build folder.
+Release 1.0 is one `make signoff RELEASE=1` from a clean checkout and an
+empty build folder on the release commit, so that every sign-off run is held
+to the command's release bars and compares its figures with
+`runs/signoff.csv`. No commit is named as 1.0. The calls r10
+([Release call r10](runs/release_call.rst)) and r11 ran from empty build
+folders and made the same layouts as r9, but neither ran its sign-offs as
+written with `RELEASE=1`.
 
 ## Documents
 
@@ -154,10 +148,19 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   south slice, -136.0 ps of setup against -3.5 ps in r9. That cause is not
   fixed, so the outline went back to r9's for the release call (`c1b538d`).
   `make check-channels` fails on it and `signoff/pending` lists it.
-- **No release.** The release call r10 (`c1b538d`) made every layout from an
-  empty build folder, equal to r9's, but its sign-off steps stopped on
-  `--record` beside `--release` (section Release). A call on `2e48d8d` or
-  later has not been made.
+- **The top's shift mode holds `scan_en` and `test_mode` at 1.** Both pins
+  reach `apb_pclk` registers (the APB chain's scan enables and, through the
+  reset bypass, the APB read data), and a pin whose own delay is 1.0 ns on
+  `clk` cannot meet the 1.0 ns crossing bound into them, which is the
+  longest that the limits allow. The top's functional mode times every path
+  from the pins instead, over five `clk` cycles, and into the `apb_pclk`
+  registers under the crossing bound. Hold from the pins into those
+  registers is not timed, since the two clocks have no hold relation
+  ([Scan enable and test mode at sign-off](runs/scan_timing.rst)).
+- Sign-off times the top's core-domain `scan_in` ports over five `clk`
+  cycles, since with `scan_en` free they reach the scan flops' `SI` pins; the
+  layout flow times them at one cycle, where two of them missed by 9.8 and
+  0.9 ps in an earlier run.
 - **Dead cells.** 13 repair buffers on the top's scan inputs (for example
   `wire7184`, `BUFx10`) and 2 in the slice drive nothing: the scan chains are
   stitched again by clock leaf after the tree step, and the buffers on the old
@@ -221,7 +224,13 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   `make signoff` call) failed `function_qcu_slice`: the sign-off command's
   mutants check could not start a bench ("prlimit: failed to execute ...:
   Text file busy"), which is inside the command. The next CI run of the same
-  commit passed, 11 of 11. The cause was not looked into further.
+  commit passed, 11 of 11. The same error stopped `function_qcu_hub` once
+  more in a CI run of `43c613b` beside the r11 call, with five function runs
+  on all cores; each now takes a fifth of them. The cause was not looked
+  into further.
+- Flat timing's hub-to-slice and slice-to-hub figures take the first path
+  group's path, as its report from `scan_en` did before it was corrected to
+  sort over every group. They were not changed.
 - The ECO's slew step splits a net only on the evidence of the run before
   it: a net that the last ECO round routes over the limit is seen by
   sign-off alone. The split ran in the top's first ECO run of `make signoff`
@@ -243,10 +252,6 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   is the judge of what the repairs leave.
 - The same frozen RTL synthesizes to 22,296 slice cells since the rebuild,
   against 22,283 in pass3; the cause was not looked into.
-- Flat timing cuts the functional-mode paths from `scan_in` into the scan
-  flops' `SI` pins after proving `SE` at 0 there; the two scan inputs that
-  missed setup by 9.8 and 0.9 ps in functional mode are timed in shift mode
-  only.
 - The top's port-register balance averages the `clk` and `apb_pclk` port
   registers together; it moved nothing in run pass4.
 - The hub is about a quarter of its estimated size, so its outline is much
