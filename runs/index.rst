@@ -805,6 +805,21 @@ are empty where the run stopped before the stage that measures them.
      - 25,948 and 5,014
      -
      - :doc:`release_call`
+   * - ``make signoff RUN=r11``
+     - ``b981d19`` to ``ea5020f``
+     - all
+     - from an empty build folder, with ``scan_en`` and ``test_mode`` free at
+       sign-off; every layout equal to r9's; slice, hub (28 checks) and late
+       change (29) signed off; both top sign-offs failed crossings,
+       constrained and exceptions on the shift constraints of ``ea5020f``
+     - +33.6, +20.0, +20.5 (sign-off)
+     - 0
+     - +4.3, +3.6, +10.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 25,948, 5,014 and 24,368
+     -
+     - :doc:`scan_timing`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

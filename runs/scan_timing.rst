@@ -149,6 +149,33 @@ The sign-off command's slack check failed on the slice r11-eco with the same
 The tree to the farthest top-level ``SE`` takes about 1.43 ns at SS, so it
 misses a one-cycle bound, as run pass4 found.
 
+Top sign-off
+------------
+
+The call's two top sign-offs ran on the constraints of ``ea5020f`` (a delay
+on each clock in ``shift``, false paths between them) and failed:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed
+           fail unlisted/shift: 45 crossings with no [[crossing]] entry: apb_presetn (asynchronous) to u_reset.u_apb_sync.stage1 (apb_pclk), rst_n (asynchronous) to u_reset.u_core_sync.stage1 (clk)
+   FAIL  exceptions   2 of 11 exceptions match no path in any mode
+   FAIL  constrained  fail crossings/shift: clk to apb_pclk: no bound on the paths to u_apb.apb_prdata[0]$_SDFF_PN0_/SE ...
+   SIGNOFF FAIL qcu_top (not signed off): 26 passed; failed: crossings, constrained, exceptions
+
+Slack passed in both, with setup +20.5 ps and hold +10.1 ps, as in r9. The
+crossings failure comes from ``test_mode`` free: ``rst_n`` then reaches
+``u_reset.partition_rst_n`` through the bypass, and the reset's crossing entry
+covers ``func`` only. ``c747eb3`` holds the pins in ``shift`` again, but frees
+them in ``func``, where the same bypass path is likely to fail that check.
+No top sign-off ran on ``c747eb3``, and flat timing on it ran on top r11-eco2
+(func setup +15.5 ps, FF hold +4.3 ps, from ``scan_en`` +44.4 and +29.9 ps,
+from ``test_mode`` +36.9 and +50.8 ps) but not on r11-eco3. The call's own
+flat timing on r11-eco3 and r11-late, on ``ea5020f``, passed: func +20.5 ps,
+shift +310.4 ps, FF hold +4.3 ps (+4.2 ps with the late slice), clock 490.9 to
+586.8 ps and 95.8 ps of skew at SS. ``check-channels`` failed on the
+1.552:1 die, as listed.
+
 Late change in CI
 -----------------
 
@@ -171,7 +198,9 @@ and the late-change configuration then stops at its design check
 ``ea5020f`` a clean clone with an empty HOME, beside the r11 call, passed
 every new step: ``function_qcu_slice_eco`` and ``function_qcu_top_eco``
 ended within about nine minutes of the start, ahead of the layout steps.
-That run failed ``top_early`` on the shift constraints described above.
+That run failed ``top_early`` on the shift constraints described above. On
+``c747eb3`` a clean clone passed all 15 steps in 30 min 42 s, beside the
+call.
 
 Layouts
 -------
