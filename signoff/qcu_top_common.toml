@@ -69,6 +69,31 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the register map ignores apb_paddr[1:0], and no register has a writable field above bit 8 (the Interface chapter, section Registers)"
 
+# The functional mode leaves test_mode free, so that its paths are timed, and
+# so the crossing search also sees the reset bypass that test_mode selects.
+# These three entries take the bypass paths; the synchronizers keep the entry
+# after them.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.partition_rst_n"]
+modes = ["func"]
+reason = "scan test's reset bypass: with test_mode at 1, u_reset passes the pin to the partitions' reset register without its synchronizer, so that the tester applies reset on its own clock; with test_mode at 0, in functional operation, that register takes u_reset.u_core_sync's output"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_presetn"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pready", "u_apb.apb_pslverr", "u_apb.core_request", "u_apb.enable", "u_apb.fresh", "u_apb.select", "u_apb.state"]
+modes = ["func"]
+reason = "scan test's reset bypass: with test_mode at 1, u_reset passes the pin to the APB registers' reset without its synchronizer, so that the tester applies reset on its own clock; with test_mode at 0, in functional operation, they take u_reset.u_apb_sync's output"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pready", "u_apb.apb_pslverr", "u_apb.core_request", "u_apb.enable", "u_apb.fresh", "u_apb.select", "u_apb.state"]
+modes = ["func"]
+reason = "test_mode is set before scan test and held through it, and is 0 in functional operation; it reaches the APB registers only as the select of the reset bypass, and that path is timed under the 1.0 ns crossing bound"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "apb_presetn"]
