@@ -10,7 +10,10 @@ set_clock_uncertainty -hold 10 [get_clocks {clk apb_pclk}]
 # the shift clock, so their paths are timed over its period of five clk
 # cycles. At one cycle their 7,600 loads left 150 ps of setup misses that
 # repair chased (run pass4). Into the apb_pclk registers the crossing bound
-# of the common constraints applies instead.
+# of the common constraints applies instead. In scan test both clocks run at
+# the 5.0 ns shift period, so the five cycles are one tester cycle. The top
+# bench asserts that rst_n holds still around each change of test_mode for
+# those five cycles, so that the reset bypass switches between equal values.
 set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
 # hold stays at the launch edge
 set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]

@@ -453,6 +453,12 @@ handshake, the core domain's ``armed`` flag, and the address, write data and
 read data that the handshake holds stable. No clock groups and no full false
 paths are used.
 
+The sign-off configuration lists each crossing with its scheme. The
+synchronizers and the held data are checked for their structure. The last
+two rows of the table are listed as a bypass (``rst_n`` and ``apb_presetn``)
+and as a static select (``test_mode``). The check takes these on their
+written reason alone, since they carry a reset only in scan test.
+
 .. list-table:: Crossings
    :header-rows: 1
 
@@ -465,6 +471,12 @@ paths are used.
    * - ``apb_presetn``
      - ``u_reset.u_apb_sync``
      - two-stage synchronizer (``func``); bypassed by ``test_mode`` in ``shift``
+   * - ``rst_n``
+     - ``u_reset.partition_rst_n``
+     - the bypass, seen in ``func`` because ``test_mode`` is free there
+   * - ``apb_presetn``, ``test_mode``
+     - the APB registers in ``u_apb``
+     - the bypass and its select, seen in ``func`` for the same reason
    * - ``u_apb.core_request``
      - ``u_regs.u_request_sync``
      - two-stage synchronizer

@@ -350,6 +350,37 @@ module qcu_tb;
     core_buffer[n].push_back(word);
   endtask
 
+  // The top's functional constraints give the paths from test_mode five clk
+  // cycles. Its reset bypass is safe under that bound only if rst_n holds
+  // still around a change of test_mode: for three edges before it, so that
+  // both inputs of the bypass agree, and until the fifth edge after the edge
+  // that launched it, by which the path has settled.
+  int test_mode_edges = 99;
+  int rst_n_edges = 0;
+  logic test_mode_seen = 1'b0;
+  logic rst_n_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (test_mode !== test_mode_seen) begin
+      if (rst_n_edges < 3)
+        fail($sformatf("test_mode changed %0d clk edges after rst_n, under the three that the bypass needs",
+                       rst_n_edges));
+      test_mode_edges = 0;
+    end else if (test_mode_edges < 99) begin
+      test_mode_edges++;
+    end
+    if (rst_n !== rst_n_seen) begin
+      if (test_mode_edges < 5)
+        fail($sformatf("rst_n changed %0d clk edges after test_mode, inside the five cycles of its paths",
+                       test_mode_edges + 1));
+      rst_n_edges = 0;
+    end else if (rst_n_edges < 99) begin
+      rst_n_edges++;
+    end
+    test_mode_seen = test_mode;
+    rst_n_seen = rst_n;
+  end
+
   // sampled edge of the core clock
 
   always @(posedge clk) begin
