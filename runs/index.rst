@@ -820,6 +820,20 @@ are empty where the run stopped before the stage that measures them.
      - 25,948, 5,014 and 24,368
      -
      - :doc:`scan_timing`
+   * - top sign-offs of r11 by hand
+     - ``5b7f50f``
+     - top
+     - sign-off of top r11-eco3 and r11-late on the call's build folder, with
+       ``scan_en`` and ``test_mode`` free in ``func`` over five cycles;
+       ``qcu_top`` and ``qcu_top_eco`` signed off (29 and 30 checks)
+     - +20.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 24,368
+     -
+     - :doc:`scan_timing`
 
 "See below" rows were made on the tree of the commit that added this table.
 Cell counts after placement exclude taps and macros.

@@ -149,6 +149,22 @@ The sign-off command's slack check failed on the slice r11-eco with the same
 The tree to the farthest top-level ``SE`` takes about 1.43 ns at SS, so it
 misses a one-cycle bound, as run pass4 found.
 
+The top bench asserts the protocol behind the five cycles from
+``test_mode``. ``rst_n`` must hold still from the 3rd ``clk`` edge before a
+change of ``test_mode`` to the 5th after the edge that launched it. Built
+with Verilator as the sign-off command's bench is built, the eleven runs of
+the top bench passed with the assertion in place. With the wait after
+``test_mode`` rises cut from four cycles to one in ``min_resets``, it
+failed:
+
+.. code-block:: text
+
+   ERROR cycle 60: rst_n changed 3 clk edges after test_mode, inside the five cycles of its paths
+   BENCH FAIL
+
+No bench switches ``scan_en`` or the core-domain ``scan_in`` ports while the
+clocks run. Their five cycles rest on the tester's protocol alone.
+
 Top sign-off
 ------------
 
@@ -163,18 +179,87 @@ on each clock in ``shift``, false paths between them) and failed:
    FAIL  constrained  fail crossings/shift: clk to apb_pclk: no bound on the paths to u_apb.apb_prdata[0]$_SDFF_PN0_/SE ...
    SIGNOFF FAIL qcu_top (not signed off): 26 passed; failed: crossings, constrained, exceptions
 
-Slack passed in both, with setup +20.5 ps and hold +10.1 ps, as in r9. The
-crossings failure comes from ``test_mode`` free: ``rst_n`` then reaches
-``u_reset.partition_rst_n`` through the bypass, and the reset's crossing entry
-covers ``func`` only. ``c747eb3`` holds the pins in ``shift`` again, but frees
-them in ``func``, where the same bypass path is likely to fail that check.
-No top sign-off ran on ``c747eb3``, and flat timing on it ran on top r11-eco2
-(func setup +15.5 ps, FF hold +4.3 ps, from ``scan_en`` +44.4 and +29.9 ps,
-from ``test_mode`` +36.9 and +50.8 ps) but not on r11-eco3. The call's own
-flat timing on r11-eco3 and r11-late, on ``ea5020f``, passed: func +20.5 ps,
-shift +310.4 ps, FF hold +4.3 ps (+4.2 ps with the late slice), clock 490.9 to
-586.8 ps and 95.8 ps of skew at SS. ``check-channels`` failed on the
-1.552:1 die, as listed.
+Slack passed in both, with setup +20.5 ps and hold +10.1 ps, as in r9.
+
+The sign-off of top r11-eco3 on ``c747eb3`` was then run by hand on the
+call's build folder (``signoff run signoff/qcu_top.toml`` with the ``-D``
+settings of ``scripts/signoff.sh``, into a folder of its own). Exceptions
+(3 of 3), constrained (19 of 19), sdc (23 of 23), clocks, slack and every
+other check that ended passed. Crossings failed, 4 of 6 items. With
+``test_mode`` free in ``func``, the search sees the reset bypass that
+``test_mode`` selects:
+
+.. code-block:: text
+
+   func  rst_n        asynchronous  u_reset.partition_rst_n   clk       synchroniser/rst_n
+   func  apb_presetn  asynchronous  u_apb.apb_prdata[0]       apb_pclk  synchroniser/rst_n   (42 APB registers)
+   func  test_mode    clk           u_apb.apb_prdata[0]       apb_pclk  UNLISTED             (the same 42)
+
+This run was stopped during its DRC, once the crossings table had been
+read. ``7b24e78`` lists these paths in the sign-off configuration, ahead of
+the reset's synchronizer entry. The pins' paths into the reset register and
+the APB registers are listed as ``other``, and ``test_mode``'s paths into
+those registers as ``static``. The sign-off command takes both on their
+written reason and prints them as not verified. The crossings check alone
+then passed 9 of 9, and the synchronizers keep their entry.
+
+``5b7f50f`` adds the top bench's assertion on ``test_mode`` (section Checks
+seen to fail). Both top sign-offs on it, on the call's build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup at SS
+     - hold at FF
+     - from ``scan_en``, setup and hold
+     - from ``test_mode``, setup and hold
+   * - ``qcu_top`` (r11-eco3)
+     - ``SIGNOFF PASS``, 29 checks
+     - +20.5 ps
+     - +10.1 ps
+     - +40.7 ps, +23.2 ps (7,584 and 7,503 endpoints)
+     - +33.2 ps, +44.1 ps (42 and 1)
+   * - ``qcu_top_eco`` (r11-late)
+     - ``SIGNOFF PASS``, 30 checks
+     - +20.5 ps
+     - +10.1 ps
+     - +40.7 ps, +23.2 ps
+     - +33.2 ps, +44.1 ps
+
+The pin figures come from the sign-off command's timing tables (``sta.tsv``
+of ``func`` at SS and FF). Each is the worst slack over the endpoints whose
+worst path starts at the pin, so an endpoint whose worst path starts
+elsewhere is not counted there. Hold from ``test_mode`` into the APB
+registers is not timed, because the two clocks have no hold relation. Against
+the call's own run on ``ea5020f``, the timed endpoints rose from 39,924 to
+47,506 and the exceptions from 11 to 13 (16,048 endpoints under them, 9 of
+the exceptions multicycle paths). The sign-off of ``qcu_top_eco`` on
+``7b24e78``, before the bench's assertion, passed too: ``SIGNOFF PASS``,
+30 checks.
+
+Flat timing and clock insertion on ``c747eb3``, top r11-eco3 with the
+partitions' r11-eco runs, and with the late slice r11-late:
+
+.. code-block:: text
+
+   flat: PASS func slow setup worst 20.5 ps, ..., from scan_en 44.5, from test_mode 37.0
+   flat: PASS func fast hold  worst 4.3 ps, ..., from scan_en 29.0, from test_mode 49.9
+   flat: PASS shift slow setup worst 310.4 ps
+   flat: PASS func slow clk      29473 sinks, insertion 490.9 to 586.8 ps, skew 95.8 ps
+   flat: PASS func fast clk      29473 sinks, insertion 309.5 to 388.0 ps, skew 78.5 ps
+   late: func fast hold worst 4.2 ps; clock 491.0 to 586.8 ps, skew 95.8 ps at SS
+
+These are the figures of the call's own flat run on ``ea5020f``, now with
+the pins timed. The hold lists that flat timing on ``c747eb3`` writes for top
+r11-eco2, which the third ECO run reads, are the same files as the call's
+(89 endpoints in each mode), as they were for the first two runs. The layout
+flow reads the same commands from ``qcu_top_func.sdc`` on ``b981d19`` as on
+``5b7f50f``. The text differs: the sign-off branch, the comments and the
+``SIGNOFF_MODE`` test. So the r11 layouts are the ones that these
+constraints give. The stage keys hash the text, so a call on ``5b7f50f``
+would lay the top out again; that call was not made.
 
 Late change in CI
 -----------------

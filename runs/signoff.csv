@@ -56,15 +56,16 @@ qcu_top,bench_quad_out_raw_rate,0.9767
 qcu_top,cell_area_um2,4501.55
 qcu_top,core_area_um2,65138.4
 qcu_top,die_area_um2,65714.8
-qcu_top,excepted_endpoints,434
-qcu_top,exceptions,11
+qcu_top,excepted_endpoints,16048
+qcu_top,exceptions,13
 qcu_top,hold_slack_ns,0.010107
 qcu_top,max_delays_ns,1
+qcu_top,multicycles,9
 qcu_top,period_ns,1
 qcu_top,power_mw,231.91
 qcu_top,setup_slack_ns,0.020513
 qcu_top,synth_cells,16888
-qcu_top,timed_endpoints,39924
+qcu_top,timed_endpoints,47506
 qcu_top,wire_length_um,371541
 qcu_top_eco,bench_burst_quad_rate,0.9965
 qcu_top_eco,bench_quad_in_rate,1
@@ -73,13 +74,14 @@ qcu_top_eco,bench_quad_out_raw_rate,0.976
 qcu_top_eco,cell_area_um2,4501.55
 qcu_top_eco,core_area_um2,65138.4
 qcu_top_eco,die_area_um2,65714.8
-qcu_top_eco,excepted_endpoints,434
-qcu_top_eco,exceptions,11
+qcu_top_eco,excepted_endpoints,16048
+qcu_top_eco,exceptions,13
 qcu_top_eco,hold_slack_ns,0.010107
 qcu_top_eco,max_delays_ns,1
+qcu_top_eco,multicycles,9
 qcu_top_eco,period_ns,1
 qcu_top_eco,power_mw,232.444
 qcu_top_eco,setup_slack_ns,0.020513
 qcu_top_eco,synth_cells,16888
-qcu_top_eco,timed_endpoints,39924
+qcu_top_eco,timed_endpoints,47506
 qcu_top_eco,wire_length_um,371541

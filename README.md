@@ -17,31 +17,32 @@ helper lanes of sample-rate quads, as a metal-only ECO on the closed slice:
 |---|---|---|
 | `qcu_slice` | r11-eco | `SIGNOFF PASS`, 28 checks |
 | `qcu_hub` | r11-eco | `SIGNOFF PASS`, 28 checks |
-| `qcu_top` | r11-eco3 | not signed off on these constraints: `SIGNOFF FAIL` on those of `ea5020f` (crossings, constrained, exceptions, 26 passed); r9-eco3, the same layout, passed 29 checks on those of `9542926` |
+| `qcu_top` | r11-eco3 | `SIGNOFF PASS`, 29 checks |
 | `qcu_slice_eco` (late change) | r11-late on r11-eco | `SIGNOFF PASS`, 29 checks |
-| `qcu_top_eco` (closed top, changed slice) | top r11-late (r11-eco3 with slice r11-late) | as for `qcu_top`: `SIGNOFF FAIL` on `ea5020f` (27 passed); r9-late passed 30 on `9542926` |
+| `qcu_top_eco` (closed top, changed slice) | top r11-late (r11-eco3 with slice r11-late) | `SIGNOFF PASS`, 30 checks |
 
-The figures come from one call, `make signoff RUN=r11 NUM_CORES=12`, from an
+The layouts come from one call, `make signoff RUN=r11 NUM_CORES=12`, from an
 empty build folder in a clone of `b981d19`, which was brought to `ea5020f`
-during the top's first ECO run. The partitions and the late change passed
-sign-off with `scan_en` and `test_mode` free in their shift mode. The top's
-two sign-offs failed on the shift constraints of `ea5020f`, which `c747eb3`
-replaces, and no top sign-off has run on `c747eb3`
-([Scan enable and test mode at sign-off](runs/scan_timing.rst)). Every
-layout of the call is the same file as r9's, so the pictures and run records
-of r9 show it. The partitions' sign-off times every path from `scan_en` and
-`test_mode` in their shift mode, and the top's constraints time them in the
-functional mode over the five `clk` cycles of the shift period, so far in
-flat timing only. The top is 1.552:1, not the specification's
-1.6:1 (section Open).
+during the top's first ECO run. Every layout of the call is the same file as
+r9's, so the pictures and run records of r9 show it. The partitions and the
+late change passed sign-off in that call, with `scan_en` and `test_mode` free
+in their shift mode. The top's two sign-offs in the call failed on the shift
+constraints of `ea5020f`. They were run again by hand on the call's build
+folder at `5b7f50f`, whose functional mode times every path from the two pins
+over the five `clk` cycles of the shift period, and both passed
+([Scan enable and test mode at sign-off](runs/scan_timing.rst)). The layout
+flow reads the same constraint commands on `5b7f50f` as in the call, but a
+call on this commit would lay the top out again, since the file's text
+changed (section Open). The top is 1.552:1, not the specification's 1.6:1
+(section Open).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with extracted parasitics | no negative slack | slice +33.6 ps, hub +20.0 ps, top +20.5 ps (`signoff` on `ea5020f`, which failed other checks); flat across the levels +20.5 ps in functional mode, +310.4 ps in shift mode | slice and hub r11-eco, top r11-eco3 |
-| setup and hold from `scan_en` and `test_mode` | no negative slack, over the 5.0 ns shift period | slice +3276.1 and +12.0 ps, hub +3328.5 and +37.4 ps (`signoff` shift mode); top +44.4 and +29.9 ps from `scan_en`, +36.9 and +50.8 ps from `test_mode` (flat, functional mode of `c747eb3`, on top r11-eco2; not run on r11-eco3) | as above |
-| hold at FF with extracted parasitics | no negative slack | slice +4.3 ps, hub +3.6 ps, top +10.1 ps (`signoff` on `ea5020f`); flat +4.3 ps at FF, +21.1 ps at SS | as above, `make flat-timing` |
+| core clock, setup at SS with extracted parasitics | no negative slack | slice +33.6 ps, hub +20.0 ps, top +20.5 ps (`signoff`); flat across the levels +20.5 ps in functional mode, +310.4 ps in shift mode | slice and hub r11-eco, top r11-eco3 |
+| setup and hold from `scan_en` and `test_mode` | no negative slack, over the 5.0 ns shift period | slice +3276.1 and +12.0 ps, hub +3328.5 and +37.4 ps (`signoff` shift mode); top +40.7 and +23.2 ps from `scan_en`, +33.2 and +44.1 ps from `test_mode` (`signoff` functional mode); flat +44.5 and +29.0 ps, +37.0 and +49.9 ps | as above, `make flat-timing` |
+| hold at FF with extracted parasitics | no negative slack | slice +4.3 ps, hub +3.6 ps, top +10.1 ps (`signoff`); flat +4.3 ps at FF, +21.1 ps at SS | as above, `make flat-timing` |
 | quad input rate | at least 0.99 a cycle without a record | 1.0000 | top bench `test=workload` (`signoff` bench, top r11-eco3) |
 | quad output rate | at least 0.99 a cycle without a record | 1.0003 (0.9767 over all cycles) | as above |
 | write-back latency | at most 5 cycles | 5 | slice bench, worst over all runs (r11-eco, and r11-late with the late change) |
@@ -151,15 +152,26 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   south slice, -136.0 ps of setup against -3.5 ps in r9. That cause is not
   fixed, so the outline went back to r9's for the release call (`c1b538d`).
   `make check-channels` fails on it and `signoff/pending` lists it.
-- **The top is not signed off on the constraints of record.** Its sign-off
-  on `ea5020f` failed constrained and exceptions (the shift mode's free pins
-  against the crossing bound) and crossings ("45 crossings with no
-  [[crossing]] entry", among them `rst_n` through the `test_mode` bypass to
-  `u_reset.partition_rst_n`). `c747eb3` holds the pins in `shift` again and
-  frees them in `func`, where the same bypass path is likely to fail the
-  crossings check, since the reset's crossing entry names a synchronizer.
-  The early run of CI on `c747eb3` passed constrained, exceptions and sdc,
-  but it does not run crossings. No top sign-off ran on `c747eb3`.
+- **A call on this commit would lay the top out again.** The stage keys hash
+  the text of `constraints/qcu_top_func.sdc`, which changed after the r11
+  call laid the top out (`c747eb3`, `5b7f50f`). The layout flow reads the
+  same commands from it as in the call. The hold lists that the top's third
+  ECO run reads come out as the same files under the new constraints, as do
+  those of the first two runs. No call has run on this commit.
+- **Three crossings are listed and not verified.** In `func`, with
+  `test_mode` free, the crossing search sees the reset bypass that
+  `test_mode` selects: `rst_n` to `u_reset.partition_rst_n`, and
+  `apb_presetn` and `test_mode` to 42 APB registers. The sign-off
+  configuration lists them as `other` and `static`. The command takes those
+  schemes on their written reason alone. The synchronizers on the same pins
+  keep their checked entry.
+- **The five-cycle paths from `scan_en` and the core-domain `scan_in` ports
+  have neither a proof nor a testbench assertion.** The top bench asserts
+  the five cycles for `test_mode`: `rst_n` holds still around each change.
+  The top bench ties `scan_en` and the scan inputs to 0, and the scan shift
+  bench holds `scan_en` at 1, so no bench switches them while the clocks
+  run. Their bound rests on the Specification's tester protocol alone: the
+  pins change only on the 5.0 ns shift clock.
 - **The top's shift mode holds `scan_en` and `test_mode` at 1.** Both pins
   reach `apb_pclk` registers (the APB chain's scan enables and, through the
   reset bypass, the APB read data), and a pin whose own delay is 1.0 ns on
