@@ -286,6 +286,8 @@ ended within about nine minutes of the start, ahead of the layout steps.
 That run failed ``top_early`` on the shift constraints described above. On
 ``c747eb3`` a clean clone passed all 15 steps in 30 min 42 s, beside the
 call.
+On ``d5c28d5``, with the top bench's assertion, a clean clone with an empty
+HOME passed all 15 steps in 20 min 9 s.
 
 Layouts
 -------

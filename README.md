@@ -171,7 +171,10 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   The top bench ties `scan_en` and the scan inputs to 0, and the scan shift
   bench holds `scan_en` at 1, so no bench switches them while the clocks
   run. Their bound rests on the Specification's tester protocol alone: the
-  pins change only on the 5.0 ns shift clock.
+  pins change only on the 5.0 ns shift clock. The `scan_in` paths end at
+  the scan flops' `SI` pins, which take data only with `scan_en` at 1.
+  `shift` times those paths at the 5.0 ns period with the same 20% port
+  budget, so the functional mode's bound on them is the looser of the two.
 - **The top's shift mode holds `scan_en` and `test_mode` at 1.** Both pins
   reach `apb_pclk` registers (the APB chain's scan enables and, through the
   reset bypass, the APB read data), and a pin whose own delay is 1.0 ns on
