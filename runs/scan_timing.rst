@@ -259,7 +259,13 @@ flow reads the same commands from ``qcu_top_func.sdc`` on ``b981d19`` as on
 ``5b7f50f``. The text differs: the sign-off branch, the comments and the
 ``SIGNOFF_MODE`` test. So the r11 layouts are the ones that these
 constraints give. The stage keys hash the text, so a call on ``5b7f50f``
-would lay the top out again; that call was not made.
+lays the top out again. On ``61a106b`` the top's layout stage was run once
+more as r12 (``make RUN=r11-eco TOP_CORES=12 TOP_BUILD=build/top/r12
+PARTITION_RUN=r11 top-finish``, 54 min, on the call's routed partitions).
+Its synthesis netlist, ``3_place.odb`` and ``4_cts.odb`` are the same files
+as r11's, and so are ``6_final.v`` (``f22e0201``) and ``6_final.def``
+(``3a950f49``). Flat timing before its first ECO run wrote the same hold
+lists and clock arrivals as the call's.
 
 Late change in CI
 -----------------

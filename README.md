@@ -31,9 +31,9 @@ constraints of `ea5020f`. They were run again by hand on the call's build
 folder at `5b7f50f`, whose functional mode times every path from the two pins
 over the five `clk` cycles of the shift period, and both passed
 ([Scan enable and test mode at sign-off](runs/scan_timing.rst)). The layout
-flow reads the same constraint commands on `5b7f50f` as in the call, but a
-call on this commit would lay the top out again, since the file's text
-changed (section Open). The top is 1.552:1, not the specification's 1.6:1
+flow reads the same constraint commands on `5b7f50f` as in the call. A
+call on this commit lays the top out again, since the file's text changed.
+That layout stage, run again as r12, gave the same files (section Open). The top is 1.552:1, not the specification's 1.6:1
 (section Open).
 
 ## Targets and results
@@ -152,12 +152,14 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   south slice, -136.0 ps of setup against -3.5 ps in r9. That cause is not
   fixed, so the outline went back to r9's for the release call (`c1b538d`).
   `make check-channels` fails on it and `signoff/pending` lists it.
-- **A call on this commit would lay the top out again.** The stage keys hash
-  the text of `constraints/qcu_top_func.sdc`, which changed after the r11
-  call laid the top out (`c747eb3`, `5b7f50f`). The layout flow reads the
-  same commands from it as in the call. The hold lists that the top's third
-  ECO run reads come out as the same files under the new constraints, as do
-  those of the first two runs. No call has run on this commit.
+- **A call on this commit lays the top out again.** The stage keys hash the
+  text of `constraints/qcu_top_func.sdc`, which changed after the r11 call
+  laid the top out (`c747eb3`, `5b7f50f`). The layout flow reads the same
+  commands from it as in the call. The top's layout stage was run again on
+  `61a106b` as r12, and its `6_final.v` and `6_final.def` are the same files
+  as r11's. The hold lists that each of the top's ECO runs reads come out as
+  the same files under the new constraints. The ECO runs themselves and a
+  whole call have not run on this commit.
 - **Three crossings are listed and not verified.** In `func`, with
   `test_mode` free, the crossing search sees the reset bypass that
   `test_mode` selects: `rst_n` to `u_reset.partition_rst_n`, and
