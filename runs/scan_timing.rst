@@ -265,7 +265,9 @@ PARTITION_RUN=r11 top-finish``, 54 min, on the call's routed partitions).
 Its synthesis netlist, ``3_place.odb`` and ``4_cts.odb`` are the same files
 as r11's, and so are ``6_final.v`` (``f22e0201``) and ``6_final.def``
 (``3a950f49``). Flat timing before its first ECO run wrote the same hold
-lists and clock arrivals as the call's.
+lists and clock arrivals as the call's. Its first ECO run, r12-eco1 (67 min,
+as ``scripts/signoff.sh`` runs it), gave the same ``6_final.v``
+(``b33b24a7``) and ``6_final.def`` (``441584b5``) as r11-eco1.
 
 Late change in CI
 -----------------
