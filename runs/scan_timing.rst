@@ -267,7 +267,9 @@ as r11's, and so are ``6_final.v`` (``f22e0201``) and ``6_final.def``
 (``3a950f49``). Flat timing before its first ECO run wrote the same hold
 lists and clock arrivals as the call's. Its first ECO run, r12-eco1 (67 min,
 as ``scripts/signoff.sh`` runs it), gave the same ``6_final.v``
-(``b33b24a7``) and ``6_final.def`` (``441584b5``) as r11-eco1.
+(``b33b24a7``) and ``6_final.def`` (``441584b5``) as r11-eco1, and the
+second, r12-eco2 (47 min), the same ``6_final.v`` (``30cf9fdb``) and
+``6_final.def`` (``fa3ab825``) as r11-eco2.
 
 Late change in CI
 -----------------

@@ -157,9 +157,9 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
   laid the top out (`c747eb3`, `5b7f50f`). The layout flow reads the same
   commands from it as in the call. The top's layout stage was run again on
   `61a106b` as r12, and its `6_final.v` and `6_final.def` are the same files
-  as r11's, as are those of its first ECO run. The hold lists that each of
-  the top's ECO runs reads come out as the same files under the new
-  constraints. The other two ECO runs and a whole call had not ended on this
+  as r11's, as are those of its first two ECO runs. The hold lists that each
+  of the top's ECO runs reads come out as the same files under the new
+  constraints. The third ECO run and a whole call had not ended on this
   commit when it landed.
 - **Three crossings are listed and not verified.** In `func`, with
   `test_mode` free, the crossing search sees the reset bypass that
