@@ -269,7 +269,14 @@ lists and clock arrivals as the call's. Its first ECO run, r12-eco1 (67 min,
 as ``scripts/signoff.sh`` runs it), gave the same ``6_final.v``
 (``b33b24a7``) and ``6_final.def`` (``441584b5``) as r11-eco1, and the
 second, r12-eco2 (47 min), the same ``6_final.v`` (``30cf9fdb``) and
-``6_final.def`` (``fa3ab825``) as r11-eco2.
+``6_final.def`` (``fa3ab825``) as r11-eco2. The third, r12-eco3 (22 min),
+gave the same ``6_final.v`` (``75ed0979``) and ``6_final.def``
+(``3459bec3``) as r11-eco3, the top of record. Flat timing on the
+constraints of ``61a106b`` wrote the same hold lists before each of the
+three runs as the call, and the same clock arrivals before the first two.
+The sign-offs of this section therefore judge the layout that this commit's
+flow makes. The sign-off steps and the late change were not run again on
+r12.
 
 Late change in CI
 -----------------

@@ -33,7 +33,8 @@ over the five `clk` cycles of the shift period, and both passed
 ([Scan enable and test mode at sign-off](runs/scan_timing.rst)). The layout
 flow reads the same constraint commands on `5b7f50f` as in the call. A
 call on this commit lays the top out again, since the file's text changed.
-That layout stage, run again as r12, gave the same files (section Open). The top is 1.552:1, not the specification's 1.6:1
+That layout and its ECO runs, run again as r12, gave the same files
+(section Open). The top is 1.552:1, not the specification's 1.6:1
 (section Open).
 
 ## Targets and results
@@ -155,12 +156,11 @@ and, for the set of record, [Closing the open checks](runs/closure.rst).
 - **A call on this commit lays the top out again.** The stage keys hash the
   text of `constraints/qcu_top_func.sdc`, which changed after the r11 call
   laid the top out (`c747eb3`, `5b7f50f`). The layout flow reads the same
-  commands from it as in the call. The top's layout stage was run again on
-  `61a106b` as r12, and its `6_final.v` and `6_final.def` are the same files
-  as r11's, as are those of its first two ECO runs. The hold lists that each
-  of the top's ECO runs reads come out as the same files under the new
-  constraints. The third ECO run and a whole call had not ended on this
-  commit when it landed.
+  commands from it as in the call. The top's layout stage and its three ECO
+  runs were run again on `61a106b` as r12, with the call's commands. Each
+  `6_final.v` and `6_final.def` is the same file as r11's, r12-eco3 as the
+  top of record. The sign-off steps and the late change did not run again,
+  and no whole call from an empty folder has run on this commit.
 - **Three crossings are listed and not verified.** In `func`, with
   `test_mode` free, the crossing search sees the reset bypass that
   `test_mode` selects: `rst_n` to `u_reset.partition_rst_n`, and
